@@ -58,8 +58,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Wire estimates with the clock on its own layers; the platform sets this
-# file's name after this file is read
+# Wire estimates with the clock on its own layers. The flow's scripts read
+# LAYER_PARASITICS_FILE in every stage's session (in its place, the
+# platform's own file with clock wires at 0.051 ohm/um); SET_RC_TCL names the
+# same file for the project's own sessions, and the platform sets it after
+# this file is read
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 override export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
 
 # Clock tree: a placed trunk, the SRAM clock pins on the register tree, and

@@ -3,7 +3,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/douai_rop/base
-FLOW_CORES ?= 4
+# Every recorded run used 12 threads; placement and routing repeat exactly only
+# at the same count
+FLOW_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS, so only the command line can add DFFHQx4:
 # flops then map to DFFHQN, which has the scan twin SDFH

@@ -54,6 +54,14 @@ proc place_row {row x0 y0} {
   foreach item $row {
     lassign $item kind inst orient
     if {$kind eq "sram"} {
+      # Pin centres on the M5 tracks (x = 0.012 + 0.048 k um): a pin edge
+      # between tracks left the detailed router without access (DRT-0255).
+      # The x is rounded up, so a channel or a back-edge gap grows by less
+      # than one track pitch.
+      set width [microns [[$inst getMaster] getWidth]]
+      set pin_centre [expr {$orient eq "R0" ? 0.012 : $width - 0.012}]
+      set k [expr {ceil(($x + $pin_centre - 0.012) / 0.048 - 1e-6)}]
+      set x [expr {0.012 + 0.048 * $k - $pin_centre}]
       $inst setOrient $orient
       $inst setLocation [um $x] [um $y0]
       $inst setPlacementStatus FIRM
@@ -102,7 +110,9 @@ foreach name {north south} {
   }
   puts [format "macro_placement: %s row %.2f um in a core %.2f um wide" $name $width $core_width]
 }
-set north_y [expr {[microns [$core yMax]] - $sram_height}]
+# The north row's y is rounded down to a multiple of 0.048 um, which puts
+# its pins on the M4 tracks (y = 0.012 + 0.048 k um).
+set north_y [expr {0.048 * floor(([microns [$core yMax]] - $sram_height) / 0.048 + 1e-6)}]
 set south_y [microns [$core yMin]]
 set north_channels [place_row $north [expr {$centre_x - [row_width $north] / 2.0}] $north_y]
 set south_channels [place_row $south [expr {$centre_x - [row_width $south] / 2.0}] $south_y]

@@ -16,6 +16,10 @@ TRACK_GROUP_UM = 0.192
 RESERVED_FIRST_UM = 0.016
 CHANNEL_UM = 5.0
 CORRIDOR_UM = 12.0
+# SRAMs are placed with their pins on the M4 and M5 tracks (0.048 um pitch),
+# so gaps and the north row's edge may differ from the plan by less than a pitch,
+# and the corridor's middle by less than four (one for each SRAM west of it).
+TRACK_UM = 0.048
 KEEPOUT_UM = 3.0
 SRAM = "fakeregfile_128x64"
 SENSOR = "therm_sensor"
@@ -108,17 +112,40 @@ def check_row(report, name, insts, kinds, edge_ok, centre, um):
         gap = right.getBBox().xMin() - left.getBBox().xMax()
         pair = (left.getOrient(), right.getOrient())
         middle = (left.getBBox().xMax() + right.getBBox().xMin()) / 2
-        if gap == 0:
-            ok, what = pair == ("R0", "MY"), "back edges abut"
-        elif abs(gap * um - CHANNEL_UM) < 1e-6:
+        if 0 <= gap * um < TRACK_UM:
+            ok, what = pair == ("R0", "MY"), "back edges abut (within one M5 track pitch)"
+        elif 0 <= gap * um - CHANNEL_UM < TRACK_UM:
             ok, what = pair == ("MY", "R0"), "pin edges face across a channel"
             channels.append((left.getBBox().xMax(), left.getBBox().yMin(), right.getBBox().xMin(), left.getBBox().yMax()))
-        elif abs(gap * um - CORRIDOR_UM) < 1e-6 and abs(middle - centre) <= 1:
+        elif 0 <= gap * um - CORRIDOR_UM < TRACK_UM and abs(middle - centre) * um < 4 * TRACK_UM:
             ok, what = pair == ("R0", "MY"), "back edges on the pin corridor"
         else:
             ok, what = False, f"a gap of {gap * um:.3f} um"
         report.check(ok, f"{name} row {plain(left.getName())} | {plain(right.getName())}", f"{what}, {pair[0]} {pair[1]}")
     return channels
+
+
+def sram_pins_off_track(inst, um):
+    """Signal pins whose centre is off the M4 track in y or the M5 track in x
+    (both at 0.012 + 0.048 k um); the router had no access to such pins."""
+    bbox = inst.getBBox()
+    if inst.getOrient() not in ("R0", "MY"):
+        return ["orientation " + inst.getOrient()]
+    off = []
+    for mterm in inst.getMaster().getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is None or box.getTechLayer().getName() != "M4":
+                    continue
+                x = (box.xMin() + box.xMax()) / 2
+                y = (box.yMin() + box.yMax()) / 2
+                x = bbox.xMin() + x if inst.getOrient() == "R0" else bbox.xMax() - x
+                centre = (x * um, (bbox.yMin() + y) * um)
+                if any(abs((c - 0.012) / TRACK_UM - round((c - 0.012) / TRACK_UM)) > 1e-3 for c in centre):
+                    off.append(mterm.getName())
+    return off
 
 
 def check_macros(report, block, um):
@@ -132,10 +159,17 @@ def check_macros(report, block, um):
     report.check(all(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for inst in srams), "SRAMs fixed")
     north = [inst for inst in srams if sram_kind(inst)[0] in ("ptr", "dep")]
     south = [inst for inst in srams if sram_kind(inst)[0] == "col"]
-    channels = check_row(report, "north", north, NORTH_ROW, lambda box: box.yMax() == core.yMax(), centre_x, um)
+    channels = check_row(report, "north", north, NORTH_ROW,
+                         lambda box: 0 <= (core.yMax() - box.yMax()) * um < TRACK_UM, centre_x, um)
     channels += check_row(report, "south", south, SOUTH_ROW, lambda box: box.yMin() == core.yMin(), centre_x, um)
+    off_track = [f"{plain(inst.getName())}/{pin}" for inst in srams for pin in sram_pins_off_track(inst, um)]
+    report.check(not off_track, "SRAM signal pin centres on the M4 and M5 tracks",
+                 f"{len(off_track)} off, first {off_track[:3]}")
     soft = [rect(b.getBBox()) for b in block.getBlockages() if b.isSoft()]
-    report.check(all(channel in soft for channel in channels), f"soft blockage over each of {len(channels)} channels")
+    covered = [any(b[0] == c[0] and b[1] == c[1] and b[3] == c[3] and 0 <= (c[2] - b[2]) * um < TRACK_UM
+                   and abs((b[2] - b[0]) * um - CHANNEL_UM) < 1e-6 for b in soft) for c in channels]
+    report.check(all(covered), f"soft blockage over each of {len(channels)} channels",
+                 f"{covered.count(False)} without")
 
 
 def find_sensor(block):
@@ -262,8 +296,12 @@ def wire_shapes(net):
         while paths.getNextShape(step):
             shape = step.shape
             if shape.isVia():
-                for box in shape.getViaBoxes(shape):
-                    yield box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+                # The via's own boxes, moved to its origin (dbShape.getViaBoxes
+                # needs a vector type that the Python binding does not offer)
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    yield box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
             else:
                 yield shape.getTechLayer(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
