@@ -69,8 +69,10 @@ if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps / 2} {
   lassign [clock_offsets] slow_offset fast_offset
   puts [format "eco: balance step %.1f ps SS, %.1f ps FF; now %.1f ps SS, %.1f ps FF, %d balance buffers (estimated wires)" \
     $slow_step $fast_step $slow_offset $fast_offset [llength [balance_chain]]]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
+
+# Repair on the extracted wires again
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # Existing cells stay where they are; only new and resized cells move
 set locked {}

@@ -2,6 +2,10 @@ include = "signoff/douai_rop.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_axi is divided from clk_core upstream: its rising edges coincide with
+# every second rising edge of clk_core (the plan, section Clocks and resets)
+related_clocks = [["clk_axi", "clk_core"]]
+
 # The flow variant judged: "eco" (the timing ECO on the routed database) or
 # "base" (the flow's own final database)
 [vars]
@@ -35,3 +39,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched on the placed netlist; functional mode holds test_mode and scan_en low"
+
+# Clock-domain crossings (the plan, section Clocks and resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor.alarm", "u_sensor_if.acknowledge", "u_sensor_if.request", "u_sensor_if.sens_busy"]
+reason = "two-stage rop_sync: the sensor's alarm into clk_axi for therm_alarm; the four-phase code handshake's request level into clk_sens, its acknowledge and busy levels back into clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_if.held_code"]
+to = ["u_sensor_if.code_o"]
+reason = "the held code is stable from before the acknowledge rises until after it falls; clk_core takes it only when the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.pin_stages"]
+reason = "rop_reset_sync: asserted asynchronously, released through its own synchronizer stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_axi_reset_sync.pin_stages"]
+reason = "rop_reset_sync: asserted asynchronously, released through its own synchronizer stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sens_n"]
+to = ["u_sens_reset_sync.pin_stages"]
+reason = "rop_reset_sync: asserted asynchronously, released through its own synchronizer stages"
