@@ -1,0 +1,85 @@
+=========================================
+Run first_full_pass (commit 6e8f4df)
+=========================================
+
+What ran
+========
+
+``make eco`` at commit 6e8f4df with twelve threads (``FLOW_CORES=12``), in
+``build/flow`` from an empty folder: synthesis, floorplan, placement, clock
+tree, global route with its repair, detailed route, the flow's final stage
+and GDS (flow variant ``base``), then the timing ECO on a copy of the routed
+database (variant ``eco``). The RTL is the frozen RTL of commit 2602a2d; the
+synthesized netlist is byte for byte that of run ``fourth_placement``.
+
+Two changes since ``fourth_placement`` decide this run:
+
+* The SRAMs are placed with every signal pin centre on an M4 and an M5
+  track (the patch tried in run ``grid_trial``). The floorplan check now
+  tests this; on ``fourth_placement``'s floorplan it fails with 3,570 pins
+  off the tracks, on this one it passes.
+* The flow's stages read the project's wire RC file. OpenROAD-flow-scripts
+  reads ``LAYER_PARASITICS_FILE`` when it loads a stage and never
+  ``SET_RC_TCL``, so up to ``fourth_placement`` every stage from the clock
+  tree on estimated clock wires with the platform's 0.051 ohm/um instead of
+  M5's 0.019, and gave M8 and M9 no resistance. On ``fourth_placement``'s
+  tree, a single-corner session with the platform's file gives a clk_core
+  mean register insertion of 485.4 ps at SS, the same as the flow's balance
+  stage, and one with the project's file 452.4 ps, the same as the clock
+  report: this was the gap between the two in the clk_axi balance.
+
+Placement
+=========
+
+Slow corner, ideal clocks, flow constraints (``3_place_report.log``): WNS
+-123.1 ps, TNS -3.73 ns. The worst paths end at the write mask pins of
+``u_sram_dep[1]`` (a scan flop's QN with 22 fF of load and a 287 ps slew at
+the head of the path). ``fourth_placement``, on the same netlist at four
+threads, had -26.3 ps; the global placer's result depends on the thread
+count. ``make check-floorplan`` passes.
+
+Clock tree
+==========
+
+After the tree and the repair in ``cts_post.tcl`` (placement parasitics,
+both corners): setup -1.1 ps on one endpoint (``u_counters.values_o[95]``),
+hold met with the 4 ps margin. The flow's balance stage put 18 BUFx2 in
+front of the clk_axi tree and measured clk_core minus clk_axi at -18.9 ps
+SS and +10.1 ps FF; the project's clock report (one corner a session, the
+sign-off constraints) gives the same figures:
+
+.. code-block:: text
+
+   clock      sinks         pins    min ps   mean ps    max ps   skew ps
+   clk_core   registers    18819     391.1     435.8     490.9      99.8    (SS)
+   clk_core   macros          34     506.4     542.3     553.3      46.9
+   clk_axi    registers      123     446.8     454.7     463.1      16.4
+   clk_sens   registers       23     133.5     135.7     142.2       8.7
+   PASS  mean clk_axi register insertion +18.9 ps from clk_core's, at most 30 ps (ss)
+   clk_core   registers    18819     234.6     266.6     311.8      77.1    (FF)
+   clk_core   macros          34     303.4     335.2     345.0      41.6
+   clk_axi    registers      123     248.4     256.5     264.5      16.1
+   PASS  mean clk_axi register insertion -10.1 ps from clk_core's, at most 30 ps (ff)
+   INFO  hold buffers (instances hold<N>): 8364 (8361 HB4xp67_ASAP7_75t_R, ...)
+
+The SRAM clock pins arrive about 100 ps after the registers' mean: each
+SRAM's clock buffer hangs on the input net of a leaf buffer up to 92 um
+away.
+
+Global route
+============
+
+No overflow on any layer (M2 50.3%, M3 54.4%, M4 35.1%, M5 36.3%, M6
+14.8%, M7 11.6% of the resources). The flow's repair at global route left
+setup at -11.6 ps on 4 endpoints and hold met with its margin (136 hold
+and 79 setup buffers added); its metrics after the antenna step read setup
+WNS -33.3 ps, TNS -0.28 ns, hold +3.2 ps. 123,846 instances.
+
+Detailed route
+==============
+
+The router passed the SRAM pins without DRT-0255. Violations after each
+iteration: 47,848 (iteration 0, mostly M2 end-of-line keep-out and shorts),
+7,968, 6,554, 334, 118, 97, then between 80 and 47 from iteration 6 to
+iteration 52; iterations 0 to 2 took about 30 minutes each at twelve
+threads, later ones between 10 seconds and 10 minutes.
