@@ -125,7 +125,8 @@ First review
        freeze
      - floorplan report of run first_placement: 137.856 x 275.712 um at
        52.05%, both rows fit; at freeze (run third_placement, RTL 2602a2d):
-       139.200 x 278.400 um at 51.97%, both rows fit
+       139.200 x 278.400 um at 51.97%, both rows fit; run first_full_pass
+       routed on that outline
    * - DR-11
      - ``clk_axi`` and ``clk_core`` on separate trees but timed as
        synchronous. About 300 ps of core insertion against about 100 ps on a
@@ -136,9 +137,13 @@ First review
        acknowledge cross. A scripted stage balances mean ``clk_axi``
        insertion to ``clk_core``'s within 30 ps at SS and FF.
      - flow run ``clock report`` (offset and hold buffer count)
-     - fails: on the tree of run fourth_placement ``clk_axi`` is 46.2 ps
-       after ``clk_core`` at SS and 2.7 ps at FF, with 10,330 hold buffers;
-       the flow's balance stage measures about 37 ps less (open)
+     - passes on placement parasitics: on the tree of run first_full_pass
+       ``clk_axi`` is 18.9 ps after ``clk_core`` at SS and 10.1 ps before
+       it at FF, with 8,364 hold buffers; the flow's balance stage gives the
+       same figures. On run fourth_placement the report gave +46.2 ps at SS
+       and the flow 37 ps less: the flow's stages had read the platform's
+       clock wire RC in place of the project's. Not yet measured on routed
+       parasitics (open)
    * - DR-12
      - An opaque figure measured on distinct addresses passes a design that
        stalls a same-address follower, and the blend goal alone passes 4
@@ -164,7 +169,8 @@ First review
      - The limits keep only the sensor's 0.3 mW. Our configuration tops each
        SRAM up to at least 4 mW, with the figure it comes from.
      - flow run ``sign-off power report``, per SRAM instance
-     - not run: no routed database yet
+     - not run: run first_full_pass reached a routed database, but its final
+       stage stopped before the GDS, and sign-off's power check has not run
 
 Second review of the plan
 =========================

@@ -70,6 +70,17 @@ macros).
      - 0
      - not reached
      - 20,140 at synthesis (125,525 instances at global route)
+   * - ``first_full_pass``
+     - 6e8f4df
+     - placement, clock tree, global and detailed route; final stage
+       stopped before the GDS (VSS of the first row cut off)
+     - -123.1 (twelve threads); after the tree -1.1; at global route,
+       repaired, -33.3; routed (sign-off, SS) -79.7
+     - -3.73; at global route -0.28; routed -4.71
+     - after the tree met; routed -6.5 ps at FF, 34 endpoints
+     - 0
+     - 41 (M4, one SRAM pin edge)
+     - 20,140 at synthesis (123,846 instances at global route)
 
 The trial ``grid_trial`` (commit 7e26eff with a patch to the macro
 placement, no clock tree) passed the point of the first detailed-route
@@ -81,4 +92,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `first_route <first_route/record.rst>`_,
 `third_placement <third_placement/record.rst>`_,
 `fourth_placement <fourth_placement/record.rst>`_,
-`grid_trial <grid_trial/record.rst>`_.
+`grid_trial <grid_trial/record.rst>`_,
+`first_full_pass <first_full_pass/record.rst>`_.

@@ -5,12 +5,15 @@ Run first_full_pass (commit 6e8f4df)
 What ran
 ========
 
-``make eco`` at commit 6e8f4df with twelve threads (``FLOW_CORES=12``), in
-``build/flow`` from an empty folder: synthesis, floorplan, placement, clock
-tree, global route with its repair, detailed route, the flow's final stage
-and GDS (flow variant ``base``), then the timing ECO on a copy of the routed
-database (variant ``eco``). The RTL is the frozen RTL of commit 2602a2d; the
-synthesized netlist is byte for byte that of run ``fourth_placement``.
+``make eco`` with twelve threads (``FLOW_CORES=12``), in ``build/flow``
+from an empty folder, on the flow of commit 6e8f4df: synthesis, floorplan,
+placement, clock tree, global route with its repair, detailed route and the
+flow's final stage. The line of ``flow/config.mk`` that sets
+``LAYER_PARASITICS_FILE`` was added while placement ran; the flow reads
+that file anew for each stage, so every stage from the clock tree on used
+it. The RTL is the frozen RTL of commit 2602a2d; the synthesized netlist is
+byte for byte that of run ``fourth_placement``. The final stage stopped
+before the GDS (below), so the ECO stage did not run.
 
 Two changes since ``fourth_placement`` decide this run:
 
@@ -83,3 +86,50 @@ iteration: 47,848 (iteration 0, mostly M2 end-of-line keep-out and shorts),
 7,968, 6,554, 334, 118, 97, then between 80 and 47 from iteration 6 to
 iteration 52; iterations 0 to 2 took about 30 minutes each at twelve
 threads, later ones between 10 seconds and 10 minutes.
+
+After 64 iterations 41 violations were left, all on M4 (26 spacing, 15
+shorts with VDD) at x = 54.44 to 54.54 um, y = 245 to 276 um: beside the pin
+edge of one north-row SRAM, where an M5 VDD strap runs in the channel 0.1 um
+from the pin edge and drops a via stack to each row rail. The strap cut at
+SRAM pin edges (``flow/pdn_pin_edges.tcl``) removes only straps whose centre
+lies over the macro; rounding the SRAM positions onto the tracks moved this
+macro so that the strap now lies just outside it.
+
+Final stage
+===========
+
+The flow's final report wrote ``6_final.odb``, its netlist and its SPEF,
+then stopped in the drop analysis of VSS (``PSM-0069``, check connectivity
+failed): the first row's VSS rail lies on the die's south edge, half
+outside the die (``y = -0.009`` to ``0.009`` um), and has no via to the
+straps; 87 instances of that row (fillers, edge cells, the buffers of the
+south-edge ports and some hold buffers) are cut off from VSS. No GDS was
+written and the ECO stage did not run.
+
+A floorplan-only trial on the same netlist (not committed) moved the core's
+south edge up by one row (``CORE_AREA`` from y = 0.144 um, which the flow
+rounds to 0.27 um) and rounded the south SRAM row up onto the M4 grid
+(y = 0.288 um): no supply shape or pin then lay outside the die, and every
+SRAM pin was on its tracks.
+
+Sign-off on the routed database
+===============================
+
+``signoff run --only corners,parasitics,slack,clocks,electrical`` and
+``--only placement,macros,grid,routing,antenna``, with ``-D variant=base``,
+on ``6_final.odb`` (flow of 6e8f4df, configuration of f52902a):
+
+.. code-block:: text
+
+   PASS  corners      11 of 11 items passed
+   FAIL  parasitics   17 of 117618 loaded nets have no or partial parasitics: clock_sram_0 ... (17 SRAM clock nets)
+   FAIL  slack        setup/func/SS: -79.7 ps, 261 of 40855 endpoints, TNS -4.707 ns
+                      (u_pipeline.stage_valid[6] to u_pipeline.u_history_gate.u_icg_copy31/ENA)
+                      hold/func/FF -6.5 ps (34 endpoints), hold/func/TT -1.3 ps (4); shift the same
+   FAIL  electrical   slew at clock-gate copies' SE pins up to 0.391 ns at SS (limit 0.32), 55 pins
+   PASS  placement    4 of 4 items passed
+   FAIL  grid         connected/VSS: 101 pins and shapes are cut off (the first row)
+   N/A   antenna      the kit has no antenna rules
+
+The routing, macros and clocks checks had not ended when this record was
+written.
