@@ -127,9 +127,16 @@ on ``6_final.odb`` (flow of 6e8f4df, configuration of f52902a):
                       (u_pipeline.stage_valid[6] to u_pipeline.u_history_gate.u_icg_copy31/ENA)
                       hold/func/FF -6.5 ps (34 endpoints), hold/func/TT -1.3 ps (4); shift the same
    FAIL  electrical   slew at clock-gate copies' SE pins up to 0.391 ns at SS (limit 0.32), 55 pins
+   FAIL  clocks       slew/func/TT and slew/shift/TT: 95.5 ps at register clock pins (limit 60 ps), 76 of 18,965 pins
    PASS  placement    4 of 4 items passed
+   PASS  macros       11 of 11 items passed
    FAIL  grid         connected/VSS: 101 pins and shapes are cut off (the first row)
+   FAIL  routing      rules/Metal_Spacing/M4 26, rules/Short/M4 15, shorts 15 (VDD to u_sram_ptr[0]
+                      read data and their nets at x = 54.492 um); no opens
    N/A   antenna      the kit has no antenna rules
 
-The routing, macros and clocks checks had not ended when this record was
-written.
+Figures: setup_slack_ns -0.0797, hold_slack_ns -0.0065, die_area_um2 38,753,
+cell_area_um2 17,056, wire_length_um 1.044e6. The routing check finds the
+same 41 markers as the router, at the pin edge of ``u_sram_ptr[0]``, and no
+open net; the SRAM clock nets' missing parasitics are therefore not opens,
+and their cause is not found.
