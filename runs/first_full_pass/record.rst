@@ -39,7 +39,9 @@ Slow corner, ideal clocks, flow constraints (``3_place_report.log``): WNS
 ``u_sram_dep[1]`` (a scan flop's QN with 22 fF of load and a 287 ps slew at
 the head of the path). ``fourth_placement``, on the same netlist at four
 threads, had -26.3 ps; the global placer's result depends on the thread
-count. ``make check-floorplan`` passes.
+count. ``make check-floorplan``, ``make early`` (5 checks pass) and ``make
+simulation-checks`` (scan flush of all 16 chains, four-state simulation,
+their 6 failing-input tests) pass on this placed database.
 
 Clock tree
 ==========
