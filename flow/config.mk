@@ -41,6 +41,7 @@ override export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export MACRO_ROWS_HALO_X = 0
 export MACRO_ROWS_HALO_Y = 0
+export POST_TAPCELL_TCL = $(FLOW_DIR)/channel_rows.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_finish.tcl
 

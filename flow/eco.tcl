@@ -83,6 +83,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Slew and capacitance on the routed wires: long nets such as the clock
+# gates' test enable were buffered on placement estimates
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_pin_swap -skip_gate_cloning -verbose
 

@@ -47,4 +47,7 @@ puts [format "  utilization of the outline %10.2f %%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 set ::env(DIE_AREA) "0 0 $width $height"
-set ::env(CORE_AREA) "0 0 $width $height"
+# The core starts one row height above the die's south edge (the flow
+# rounds 0.144 um up to the 0.27 um row grid), so the first row's ground rail
+# lies inside the die and joins the grid; west, east and north stay flush
+set ::env(CORE_AREA) "0 0.144 $width $height"

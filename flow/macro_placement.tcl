@@ -113,13 +113,15 @@ foreach name {north south} {
 # The north row's y is rounded down to a multiple of 0.048 um, which puts
 # its pins on the M4 tracks (y = 0.012 + 0.048 k um).
 set north_y [expr {0.048 * floor(([microns [$core yMax]] - $sram_height) / 0.048 + 1e-6)}]
-set south_y [microns [$core yMin]]
+# The south row's y is rounded up to a multiple of 0.048 um, which puts
+# its pins on the M4 tracks
+set south_y [expr {0.048 * ceil([microns [$core yMin]] / 0.048 - 1e-6)}]
 set north_channels [place_row $north [expr {$centre_x - [row_width $north] / 2.0}] $north_y]
 set south_channels [place_row $south [expr {$centre_x - [row_width $south] / 2.0}] $south_y]
 
 # Halos per side: none on the abutting back edges, a strip on the side facing
-# the core, and half the channel on the pin edge, so that the channels hold
-# no rows. The router has to reach 146 M4 pins per macro, about 0.23 um
+# the core, and half the channel on the pin edge, so that no cell is placed in
+# the channels (their rows go after the tap cells, in channel_rows.tcl). The router has to reach 146 M4 pins per macro, about 0.23 um
 # apart: with hold buffers placed right against them the first route found
 # no path to some (DRT-0255), and the rows of a channel that no M5 strap
 # crosses had no supply. The channels keep their soft blockage for the

@@ -8,10 +8,21 @@ set die [$block getDieArea]
 set centre_x [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set centre_y [expr {double([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 
+# Stripe offsets count from the core's lower left corner, which lies one row
+# above the die's south edge; the plan's positions count from the die origin
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+proc core_offset {die_offset core_origin pitch} {
+  return [expr {fmod($die_offset - $core_origin + $pitch, $pitch)}]
+}
+
 source $::env(FLOW_DIR)/power_plan.tcl
-set m9_offset [strap_offset $centre_x $strap_pitch $pair_half]
-set m8_offset [strap_offset $centre_y $strap_pitch $pair_half]
-set m7_offset [free_track_pair 5.0]
+set m9_offset [core_offset [strap_offset $centre_x $strap_pitch $pair_half] $core_x $strap_pitch]
+set m8_offset [core_offset [strap_offset $centre_y $strap_pitch $pair_half] $core_y $strap_pitch]
+set m7_offset [core_offset [free_track_pair 5.0] $core_x 10.752]
+set m6_offset [core_offset 0.513 $core_y 5.4]
+set m5_offset [core_offset 0.3 $core_x 5.4]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -22,8 +33,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_width \
   -pitch $strap_pitch -offset $m8_offset

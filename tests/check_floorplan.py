@@ -161,7 +161,8 @@ def check_macros(report, block, um):
     south = [inst for inst in srams if sram_kind(inst)[0] == "col"]
     channels = check_row(report, "north", north, NORTH_ROW,
                          lambda box: 0 <= (core.yMax() - box.yMax()) * um < TRACK_UM, centre_x, um)
-    channels += check_row(report, "south", south, SOUTH_ROW, lambda box: box.yMin() == core.yMin(), centre_x, um)
+    channels += check_row(report, "south", south, SOUTH_ROW,
+                          lambda box: 0 <= (box.yMin() - core.yMin()) * um < TRACK_UM, centre_x, um)
     off_track = [f"{plain(inst.getName())}/{pin}" for inst in srams for pin in sram_pins_off_track(inst, um)]
     report.check(not off_track, "SRAM signal pin centres on the M4 and M5 tracks",
                  f"{len(off_track)} off, first {off_track[:3]}")
