@@ -2,16 +2,18 @@
 # A gate whose registers spread over the die gets a deep tree of its own
 # below it: its enable then loses that tree's delay, and its registers are
 # balanced against the rest of the tree only coarsely. Each gate with more
-# than gate_fanout registers is split by location into groups, and every
+# than gate_fanout registers, or with registers spread over more than
+# gate_span (half-perimeter), is split by location into groups, and every
 # group gets its own copy of the gate, on the same clock, enable and test
-# enable, placed at the group's centre.
+# enable, placed at the group's centre. The span limit keeps the leaf nets
+# below the copies short: groups limited by count alone spread over up to
+# 72 x 67 um, and their leaf nets reached 95 ps clock slew at TT
+# (run first_full_pass).
 set block [ord::get_db_block]
 set gate_fanout 40
+set gate_span [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
 
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+proc split_by_location {sinks limit span_limit} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -21,11 +23,14 @@ proc split_by_location {sinks limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $span_limit} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span_limit] \
+    [split_by_location [lrange $sorted $half end] $limit $span_limit]]
 }
 
 set gates {}
@@ -47,11 +52,13 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] <= $gate_fanout} {
+  if {[llength $sinks] == 0} {
     continue
   }
-
-  set groups [split_by_location $sinks $gate_fanout]
+  set groups [split_by_location $sinks $gate_fanout $gate_span]
+  if {[llength $groups] == 1} {
+    continue
+  }
   set master [$gate getMaster]
   set inputs {}
   foreach pin_name {CLK ENA SE} {

@@ -69,9 +69,11 @@ override export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
 
 # Clock tree: a placed trunk, the SRAM clock pins on the register tree, and
 # in place of the stage's own repair one on the constraints read again with
-# the tree's latencies
+# the tree's latencies. Sink clusters at most 30 um across: with 50 um, the
+# leaf nets of sparse clock-gate groups reached 100-140 um of wire and 95 ps
+# clock slew at TT (run first_full_pass)
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
   -balance_levels -repair_clock_nets \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1

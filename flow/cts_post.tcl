@@ -35,10 +35,11 @@ proc leaf_clock_buffers {block root_net_name} {
 }
 
 # SRAM clock pins
-# Each macro gets a clock buffer at its pin edge. The buffer is fed from the
+# Each macro gets a clock buffer at its pin edge, sized for the two 25 fF
+# clock pins. The buffer is fed from the
 # net that drives the nearest leaf buffer, so the macro's clock pins sit at
 # the same depth of the register tree as the flops around them.
-set sram_clock_cell BUFx4_ASAP7_75t_L
+set sram_clock_cell BUFx8_ASAP7_75t_L
 set leaf_buffers {}
 foreach net_name [leaf_clock_buffers $block $::clock_root_net] {
   set driver [[$block findNet $net_name] getFirstOutput]
@@ -79,7 +80,9 @@ dict for {inst_name pin_names} $macro_pins {
   }
   set feed_net [[$nearest findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $master clock_sram_$index]
+  # Net and buffer take different names: a SPEF reader that finds an
+  # instance of the net's name reads the net's internal nodes as its pins
+  set buffer [odb::dbInst_create $block $master clock_sram_buffer_$index]
   set clock_net [odb::dbNet_create $block clock_sram_$index]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $feed_net
