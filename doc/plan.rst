@@ -431,8 +431,14 @@ after scan replacement (run ``third_placement``, commit 0ee46fb):
    height = 2 x width            278.400 um
    utilization of the outline      51.97 %
 
-The die is 139.200 x 278.400 um, and the core is the whole die. Both macro
-rows fit (north 100.24 um, south 98.88 um).
+The die is 139.200 x 278.400 um. The core is the die less one row height
+(0.270 um) at the south edge, so that the first row's ground rail lies inside
+the die: with the core as large as the die, that rail lay half outside it
+and had no via to the straps (run ``first_full_pass``). The flow reports the
+core as (0.000, 0.270) to (139.158, 278.370) um, 38,699.84 um², on the
+site grid. The outline stays as fixed at freeze: the instances fill
+20,140.22 / 38,699.84 = 52.04% of the core. Both macro rows fit (north
+100.24 um, south 98.88 um).
 
 ``BLEND_LANES`` is 16. With 8 lanes a blended quad would spend 8 cycles in
 the lanes and write at edge 16, beyond the bound of 13 cycles; with 32 lanes

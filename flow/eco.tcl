@@ -9,9 +9,16 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Parasitics from the routed wires
+# Parasitics from the routed wires. extract_parasitics alone leaves the
+# timer on its estimates: the extracted network reaches it through SPEF, as
+# in the flow's final report, and then serves both corners
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_routed {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+}
+extract_routed
 
 puts "\nBefore the ECO"
 report_worst_slack -max -digits 1
@@ -33,21 +40,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# clk_axi balance on the routed clock trees: one buffer of the chain is
-# taken out or added to measure its step, then the chain is set to the
-# length that the step gives
+# clk_axi balance on the routed clock trees: the offset is the one on the
+# extracted wires; one buffer of the chain is taken out or added to measure
+# its step on estimated wires (the chain's new wires are not routed yet), and
+# the chain is set to the length that this step gives for the extracted offset
 source $::env(FLOW_DIR)/clock_balance.tcl
 set balance_nets {}
 lassign [clock_offsets] slow_offset fast_offset
-puts [format "eco: clk_core - clk_axi mean insertion %.1f ps SS, %.1f ps FF on extracted wires" \
-  $slow_offset $fast_offset]
-
-# The chain's own wires change, so the steps are measured on estimates
-estimate_parasitics -placement
-lassign [clock_offsets] slow_offset fast_offset
-puts [format "eco: clk_core - clk_axi mean insertion %.1f ps SS, %.1f ps FF on estimates, %d balance buffers" \
+puts [format "eco: clk_core - clk_axi mean insertion %.1f ps SS, %.1f ps FF on extracted wires, %d balance buffers" \
   $slow_offset $fast_offset [llength [balance_chain]]]
 if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps / 2} {
+  estimate_parasitics -placement
+  lassign [clock_offsets] slow_estimate fast_estimate
   if {$slow_offset < 0} {
     lappend balance_nets {*}[remove_balance_buffers 1]
     set sign -1
@@ -57,22 +61,24 @@ if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps / 2} {
   }
   estimate_parasitics -placement
   lassign [clock_offsets] slow_one fast_one
-  set slow_step [expr {$sign * ($slow_offset - $slow_one)}]
-  set fast_step [expr {$sign * ($fast_offset - $fast_one)}]
-  set change [balance_change $slow_one $fast_one $slow_step $fast_step]
+  set slow_step [expr {$sign * ($slow_estimate - $slow_one)}]
+  set fast_step [expr {$sign * ($fast_estimate - $fast_one)}]
+  set slow_offset [expr {$slow_offset - $sign * $slow_step}]
+  set fast_offset [expr {$fast_offset - $sign * $fast_step}]
+  set change [balance_change $slow_offset $fast_offset $slow_step $fast_step]
   if {$change > 0} {
     add_balance_buffers $change
   } elseif {$change < 0} {
     lappend balance_nets {*}[remove_balance_buffers [expr {-$change}]]
   }
-  estimate_parasitics -placement
-  lassign [clock_offsets] slow_offset fast_offset
-  puts [format "eco: balance step %.1f ps SS, %.1f ps FF; now %.1f ps SS, %.1f ps FF, %d balance buffers (estimated wires)" \
+  set slow_offset [expr {$slow_offset - $change * $slow_step}]
+  set fast_offset [expr {$fast_offset - $change * $fast_step}]
+  puts [format "eco: balance step %.1f ps SS, %.1f ps FF; expected %.1f ps SS, %.1f ps FF with %d balance buffers" \
     $slow_step $fast_step $slow_offset $fast_offset [llength [balance_chain]]]
 }
 
 # Repair on the extracted wires again
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed
 
 # Existing cells stay where they are; only new and resized cells move
 set locked {}
@@ -128,15 +134,20 @@ foreach net [$block getNets] {
 puts "eco: $changed nets changed"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+# The routing layers are the database's, as set at the floorplan
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_routed
 puts "\nAfter the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
