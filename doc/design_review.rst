@@ -126,7 +126,9 @@ First review
      - floorplan report of run first_placement: 137.856 x 275.712 um at
        52.05%, both rows fit; at freeze (run third_placement, RTL 2602a2d):
        139.200 x 278.400 um at 51.97%, both rows fit; run first_full_pass
-       routed on that outline
+       routed on that outline. Run second_full_pass, with the core one row
+       above the south edge: 52.05% of the core at the floorplan, both rows
+       fit (``make check-floorplan``, 52 checks pass)
    * - DR-11
      - ``clk_axi`` and ``clk_core`` on separate trees but timed as
        synchronous. About 300 ps of core insertion against about 100 ps on a
@@ -142,8 +144,9 @@ First review
        it at FF, with 8,364 hold buffers; the flow's balance stage gives the
        same figures. On run fourth_placement the report gave +46.2 ps at SS
        and the flow 37 ps less: the flow's stages had read the platform's
-       clock wire RC in place of the project's. Not yet measured on routed
-       parasitics (open)
+       clock wire RC in place of the project's. On the tree of run
+       second_full_pass: +2.8 ps at SS and -21.4 ps at FF, 7,949 hold
+       buffers. Not yet measured on routed parasitics (open)
    * - DR-12
      - An opaque figure measured on distinct addresses passes a design that
        stalls a same-address follower, and the blend goal alone passes 4
@@ -170,7 +173,8 @@ First review
        SRAM up to at least 4 mW, with the figure it comes from.
      - flow run ``sign-off power report``, per SRAM instance
      - not run: run first_full_pass reached a routed database, but its final
-       stage stopped before the GDS, and sign-off's power check has not run
+       stage stopped before the GDS; run second_full_pass did not reach a
+       routed database. Sign-off's power check has not run
 
 Second review of the plan
 =========================

@@ -28,7 +28,7 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco early check-floorplan picture
+.PHONY: synth floorplan place cts route final eco eco-only resume-route resume-final early check-floorplan picture
 
 synth:
 	$(ORFS) synth
@@ -58,10 +58,26 @@ final: route
 # Timing ECO on a copy of the routed database, finished with its own fill,
 # report and GDS in the flow variant "eco"
 eco: final
+	$(MAKE) --no-print-directory eco-only
+
+eco-only:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ORFS_ECO) do-finish do-gds
+
+# A new checkout gives every file a new date, so make would run the whole flow
+# again. These restart from a saved database without judging dates; use them
+# only when no input of the skipped stages has changed in content.
+# resume-route: detailed route from the saved 5_1_grt.odb, fill, the final
+# stage with its GDS, then the ECO. resume-final: the same from 5_route.odb.
+resume-route:
+	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory resume-final
+
+resume-final:
+	$(ORFS_LAYOUT) do-finish do-gds
+	$(MAKE) --no-print-directory eco-only
 
 early:
 	signoff run signoff/douai_rop.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early

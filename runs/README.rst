@@ -81,6 +81,17 @@ macros).
      - 0
      - 41 (M4, one SRAM pin edge)
      - 20,140 at synthesis (123,846 instances at global route)
+   * - ``second_full_pass``
+     - 68e6497
+     - placement, clock tree, global route; detailed route stopped in its
+       second iteration
+     - -52.2 (GR -78.1); after the tree +0.2; at global route, repaired,
+       -8.7
+     - -0.55 (GR -3.06); at global route -0.02
+     - after the tree and at global route met with 4 ps margin
+     - 0
+     - 48,759 after the first iteration
+     - 20,140 at synthesis (117,760 placed cells at global route)
 
 The trial ``grid_trial`` (commit 7e26eff with a patch to the macro
 placement, no clock tree) passed the point of the first detailed-route
@@ -93,4 +104,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `third_placement <third_placement/record.rst>`_,
 `fourth_placement <fourth_placement/record.rst>`_,
 `grid_trial <grid_trial/record.rst>`_,
-`first_full_pass <first_full_pass/record.rst>`_.
+`first_full_pass <first_full_pass/record.rst>`_,
+`second_full_pass <second_full_pass/record.rst>`_.
