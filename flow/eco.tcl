@@ -155,3 +155,4 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "eco: database written"

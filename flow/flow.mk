@@ -60,10 +60,19 @@ final: route
 eco: final
 	$(MAKE) --no-print-directory eco-only
 
+# The script's last line is the proof that it wrote its database: a script
+# that ends early without an error would otherwise let the copy of the base
+# database pass as the ECO's
+ECO_SCRIPT ?= $(CURDIR)/flow/eco.tcl
+ECO_LOG = $(FLOW_WORK)/logs/asap7/douai_rop/eco/5_4_eco.log
+
 eco-only:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_ECO_RESULTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(ECO_LOG)
+	$(ORFS_ECO) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
+	@grep -q '^eco: database written' $(ECO_LOG) || \
+	  { echo "eco: the ECO script did not finish (no 'eco: database written' in $(ECO_LOG))"; exit 1; }
 	$(ORFS_ECO) do-finish do-gds
 
 # A new checkout gives every file a new date, so make would run the whole flow
