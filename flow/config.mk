@@ -84,3 +84,7 @@ export SETUP_SLACK_MARGIN = 0
 
 # Routing: clocks on M4 to M7, signals on M2 to M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Global-route capacity by layer: less on M2 and M3, more use of M6 and M7
+# (flow/global_route_layers.tcl); read at global route, not by the placer
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl

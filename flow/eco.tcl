@@ -38,6 +38,8 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# The same capacity by layer as the flow's global route
+source $::env(FLOW_DIR)/global_route_layers.tcl
 global_route -start_incremental
 
 # clk_axi balance on the routed clock trees: the offset is the one on the

@@ -28,7 +28,7 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco eco-only resume-route resume-final early check-floorplan picture
+.PHONY: synth floorplan place cts route final eco eco-only resume-grt resume-route resume-final early check-floorplan picture
 
 synth:
 	$(ORFS) synth
@@ -78,8 +78,13 @@ eco-only:
 # A new checkout gives every file a new date, so make would run the whole flow
 # again. These restart from a saved database without judging dates; use them
 # only when no input of the skipped stages has changed in content.
+# resume-grt: global route from the saved 4_cts.odb, then as resume-route.
 # resume-route: detailed route from the saved 5_1_grt.odb, fill, the final
 # stage with its GDS, then the ECO. resume-final: the same from 5_route.odb.
+resume-grt:
+	$(ORFS_LAYOUT) do-5_1_grt
+	$(MAKE) --no-print-directory resume-route
+
 resume-route:
 	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory resume-final
