@@ -92,6 +92,16 @@ macros).
      - 0
      - 48,759 after the first iteration
      - 20,140 at synthesis (117,760 placed cells at global route)
+   * - ``third_full_pass``
+     - 9e15ae7 (up to the tree: ``second_full_pass``)
+     - global route with less capacity on M2 and M3; detailed route stopped
+       in its first iteration
+     - at global route, repaired, -8.6
+     - at global route -0.04
+     - at global route met with 4 ps margin
+     - 0
+     - not reached
+     - as ``second_full_pass``
 
 The trial ``grid_trial`` (commit 7e26eff with a patch to the macro
 placement, no clock tree) passed the point of the first detailed-route
@@ -105,4 +115,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `fourth_placement <fourth_placement/record.rst>`_,
 `grid_trial <grid_trial/record.rst>`_,
 `first_full_pass <first_full_pass/record.rst>`_,
-`second_full_pass <second_full_pass/record.rst>`_.
+`second_full_pass <second_full_pass/record.rst>`_,
+`third_full_pass <third_full_pass/record.rst>`_.

@@ -5,11 +5,19 @@ Run second_full_pass (commit 68e6497)
 What ran
 ========
 
-``make eco FLOW_CORES=12`` from an empty ``build/flow`` on commit 68e6497:
-synthesis, floorplan, placement, clock tree, global route with its repair,
-detailed route and the flow's final stage, in the flow variant ``base``.
-The RTL is the frozen RTL of commit 2602a2d. Stage times are the flow's own
-(``Elapsed/s`` in its logs), at twelve threads.
+``make eco FLOW_CORES=12`` from an empty ``build/flow`` on commit 68e6497,
+in the flow variant ``base``: synthesis, floorplan, placement, clock tree and
+global route with its repair ran; detailed route was stopped in its second
+iteration, so the final stage and the ECO did not run. The RTL is the frozen
+RTL of commit 2602a2d. Stage times, from the flow's own ``Elapsed/s``, at
+twelve threads:
+
+.. code-block:: text
+
+   synthesis (Yosys)            400 s    floorplan (four steps)     632 s
+   global placement (timing)   1310 s    resize, detailed place     881 s
+   clock tree and its repair   1839 s    global route and repair   1842 s
+   detailed route, iteration 0 4682 s (about 78 minutes)
 
 Changes since run ``first_full_pass`` that decide this run (commits a9bd874,
 20266ea, 68e6497):
@@ -101,7 +109,33 @@ The first iteration took 78 minutes at twelve threads (15 hours of CPU time,
 37 GB peak) and left 48,759 violations, mostly M2 end-of-line keep-out
 (13,896), then M2 and M3 shorts and spacing; ``first_full_pass`` had
 47,848 after its first iteration, and its first iterations took about 30
-minutes each at the same thread count. The second iteration had reached 10% after 9
-minutes when the run was stopped; no routed database was written, so the
-final stage, the ECO, the full sign-off and the views did not run.
-``make resume-route`` restarts from this run's ``5_1_grt.odb``.
+minutes each at the same thread count. The second iteration had reached 40% after 54
+minutes (37,147 violations counted at 30% and 40%) when the run was stopped
+by hand; no routed database was written, so the final stage, the ECO, the
+full sign-off and the views did not run.
+
+Global-route trial
+==================
+
+``global_route`` alone on this run's ``4_cts.odb`` (commit 68e6497's
+flow, no repair), with the global-route capacity lowered on M2 and M3 and
+raised on M6 and M7 (adjustments M2 0.5, M3 0.4, M4-M5 0.25, M6-M7 0.15,
+against the platform's 0.25 on every layer; ``flow/global_route_layers.tcl``
+of commit 9e15ae7), beside this run's global route (after its repair):
+
+.. code-block:: text
+
+   layer   demand, 0.25 everywhere   demand, trial   change
+   M2            380,669                294,247       -23%
+   M3            732,252                612,052       -16%
+   M4            291,256                358,288       +23%
+   M5            378,920                490,307       +29%
+   M6             95,299                166,709       +75%
+   M7             38,302                 48,631       +27%
+   wire       1,314,914 um           1,356,855 um     +3.2%
+   overflow           0                      0
+
+The trial took 8 minutes 25 seconds for global route (extra iterations to
+remove overflow) against about 2 minutes 20 seconds. The setting is in the
+flow from commit 9e15ae7; run ``third_full_pass`` takes it from this run's
+clock-tree database.
