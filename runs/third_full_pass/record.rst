@@ -42,3 +42,22 @@ report after it: setup -8.56 ps, TNS -43.1 ps (``second_full_pass``: -8.74
 ps, -24.8 ps), hold met with its 4 ps margin; the antenna check found no
 violation. The global route itself took longer: the first ``global_route``
 needed more extra iterations to remove overflow.
+
+Detailed route
+==============
+
+The first iteration's progress against ``second_full_pass``'s, at twelve
+threads (the router counts violations at each tenth of the iteration):
+
+.. code-block:: text
+
+   part done   second_full_pass          third_full_pass
+   10%         0 at 2 min 25 s           0 at 2 min 47 s
+   20%         0 at 5 min 06 s           0 at 6 min 03 s
+   30%         11,384 at 8 min 41 s      8,778 at 9 min 28 s
+   40%         11,384 at 15 min 04 s     8,778 at 14 min 34 s
+
+The run was stopped at 40% of its first iteration: 23% fewer violations at
+the same point, at about the same speed. Whether the later iterations, which
+decide the run time, are shorter is not yet known. ``make resume-route``
+restarts detailed route from this run's ``5_1_grt.odb``.
