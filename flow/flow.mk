@@ -28,7 +28,8 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco eco-only resume-grt resume-route resume-final early check-floorplan picture
+.PHONY: synth floorplan place cts route final eco eco-only resume-grt resume-route resume-snapshot resume-final \
+	early check-floorplan picture
 
 synth:
 	$(ORFS) synth
@@ -88,6 +89,18 @@ resume-grt:
 resume-route:
 	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory resume-final
+
+# resume-snapshot: as resume-route, but from the routed database that the
+# detailed router wrote after its iteration DRT_SNAPSHOT
+# (flow/detail_route_snapshots.tcl), in place of a finished detailed route.
+# The router's own antenna repair and its check of unrouted nets are then
+# skipped; the violations left are those of that iteration. It ends with the
+# GDS: the ECO (make eco-only) is left out, since its detailed route would go
+# on to repair every violation that the iteration left.
+resume-snapshot:
+	@test -n "$(DRT_SNAPSHOT)" || { echo "resume-snapshot: set DRT_SNAPSHOT to an iteration number"; exit 1; }
+	cp $(FLOW_RESULTS)/drt_snapshots/drt_iter$(DRT_SNAPSHOT).odb $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 resume-final:
 	$(ORFS_LAYOUT) do-finish do-gds
