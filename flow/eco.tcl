@@ -138,11 +138,43 @@ puts "eco: $changed nets changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 # The routing layers are the database's, as set at the floorplan
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO did not touch, whose old wires block the pin. The wires
+# of the nets on such pins are destroyed and the route is run again, up to
+# three times; any other error ends the script.
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    set failed [catch {tee -variable route_log [list detailed_route {*}$route_args]} message]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$pins eq {} || $round > 3} {
+      error "eco: detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, which is no instance pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      puts "eco: route round $round stopped on $pin; wires of [$net getName] destroyed"
+    }
+  }
+}
+
+route_eco $route_args
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
-  detailed_route {*}$route_args
+  route_eco $route_args
   incr antenna_rounds
 }
 
