@@ -96,11 +96,19 @@ resume-route:
 # The router's own antenna repair and its check of unrouted nets are then
 # skipped; the violations left are those of that iteration. It ends with the
 # GDS: the ECO (make eco-only) is left out, since its detailed route would go
-# on to repair every violation that the iteration left.
+# on to repair every violation that the iteration left. SNAPSHOT_VARIANT
+# names the flow variant that it writes, so that the router can go on in
+# "base" meanwhile.
+SNAPSHOT_VARIANT ?= base
+SNAPSHOT_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/$(SNAPSHOT_VARIANT)
+
 resume-snapshot:
 	@test -n "$(DRT_SNAPSHOT)" || { echo "resume-snapshot: set DRT_SNAPSHOT to an iteration number"; exit 1; }
-	cp $(FLOW_RESULTS)/drt_snapshots/drt_iter$(DRT_SNAPSHOT).odb $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	mkdir -p $(SNAPSHOT_RESULTS)
+	cp $(FLOW_RESULTS)/drt_snapshots/drt_iter$(DRT_SNAPSHOT).odb $(SNAPSHOT_RESULTS)/5_2_route.odb
+	if [ $(SNAPSHOT_RESULTS) != $(FLOW_RESULTS) ]; then cp $(FLOW_RESULTS)/5_1_grt.sdc $(SNAPSHOT_RESULTS)/; fi
+	$(ORFS_FLOW) FLOW_VARIANT=$(SNAPSHOT_VARIANT) DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)" \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 resume-final:
 	$(ORFS_LAYOUT) do-finish do-gds

@@ -16,6 +16,16 @@ synth = "build/flow/results/asap7/douai_rop/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/douai_rop/$variant/6_final.odb"
 gds = "build/flow/results/asap7/douai_rop/$variant/6_final.gds"
 
+# The SRAMs' power in the drop analysis: each counts at least 4 mW (the
+# plan's review, DR-14). Sign-off's power report gives each of the 17
+# fakeregfile_128x64 instances 6.068 to 6.093 mW from its own Liberty
+# (5.923 mW internal, 0.129 mW leakage, the rest switching on its pins),
+# on the bench's workload at 1.1 GHz: signoff run --only power on the routed
+# database of run third_full_pass's first detailed-route iteration. Each is
+# over 4 mW, so nothing is added.
+[power]
+macro_mw.fakeregfile_128x64 = 0.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
