@@ -28,8 +28,8 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco eco-only resume-grt resume-route resume-snapshot resume-final \
-	early check-floorplan picture
+.PHONY: synth floorplan place cts route final eco eco-only resume-grt resume-route resume-snapshot continue-route \
+	resume-final early check-floorplan picture
 
 synth:
 	$(ORFS) synth
@@ -109,6 +109,18 @@ resume-snapshot:
 	if [ $(SNAPSHOT_RESULTS) != $(FLOW_RESULTS) ]; then cp $(FLOW_RESULTS)/5_1_grt.sdc $(SNAPSHOT_RESULTS)/; fi
 	$(ORFS_FLOW) FLOW_VARIANT=$(SNAPSHOT_VARIANT) DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)" \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# continue-route: detailed route again from the snapshot of iteration
+# DRT_SNAPSHOT, keeping its wires, then as resume-route's later stages.
+continue-route:
+	@test -n "$(DRT_SNAPSHOT)" || { echo "continue-route: set DRT_SNAPSHOT to an iteration number"; exit 1; }
+	cp $(FLOW_RESULTS)/drt_snapshots/drt_iter$(DRT_SNAPSHOT).odb $(FLOW_RESULTS)/5_2_route_start.odb
+	rm -f $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/continue_route.tcl RUN_LOG_NAME_STEM=5_2_route_continue
+	@grep -q '^continue_route: database written' $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log || \
+	  { echo "continue-route: the router did not write its database"; exit 1; }
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory resume-final
 
 resume-final:
 	$(ORFS_LAYOUT) do-finish do-gds

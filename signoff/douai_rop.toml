@@ -22,9 +22,8 @@ gds = "build/flow/results/asap7/douai_rop/$variant/6_final.gds"
 # (5.923 mW internal, 0.129 mW leakage, the rest switching on its pins),
 # on the bench's workload at 1.1 GHz: signoff run --only power on the routed
 # database of run third_full_pass's first detailed-route iteration. Each is
-# over 4 mW, so nothing is added.
-[power]
-macro_mw.fakeregfile_128x64 = 0.0
+# over 4 mW, so no power.macro_mw is given for it (sign-off accepts only a
+# power above zero there).
 
 [[mode]]
 name = "func"
