@@ -128,7 +128,9 @@ First review
        139.200 x 278.400 um at 51.97%, both rows fit; run first_full_pass
        routed on that outline. Run second_full_pass, with the core one row
        above the south edge: 52.05% of the core at the floorplan, both rows
-       fit (``make check-floorplan``, 52 checks pass)
+       fit (``make check-floorplan``, 52 checks pass); routed on it in run
+       third_full_pass: 57.54% of the core by the project's utilization
+       check
    * - DR-11
      - ``clk_axi`` and ``clk_core`` on separate trees but timed as
        synchronous. About 300 ps of core insertion against about 100 ps on a
@@ -146,7 +148,10 @@ First review
        and the flow 37 ps less: the flow's stages had read the platform's
        clock wire RC in place of the project's. On the tree of run
        second_full_pass: +2.8 ps at SS and -21.4 ps at FF, 7,949 hold
-       buffers. Not yet measured on routed parasitics (open)
+       buffers. On the routed wires of run third_full_pass (variant drt1,
+       flow SPEF): -25.8 ps at SS (passes) and -42.2 ps at FF (fails),
+       8,668 hold buffers; the ECO stage, which sets the chain from the
+       extracted offset, has not run (open)
    * - DR-12
      - An opaque figure measured on distinct addresses passes a design that
        stalls a same-address follower, and the blend goal alone passes 4
@@ -172,9 +177,12 @@ First review
      - The limits keep only the sensor's 0.3 mW. Our configuration tops each
        SRAM up to at least 4 mW, with the figure it comes from.
      - flow run ``sign-off power report``, per SRAM instance
-     - not run: run first_full_pass reached a routed database, but its final
-       stage stopped before the GDS; run second_full_pass did not reach a
-       routed database. Sign-off's power check has not run
+     - closed: sign-off's power report on run third_full_pass's routed
+       database (variants drt0 and drt1) gives each of the 17 SRAMs 6.068
+       to 6.093 mW from its own Liberty on the bench's workload, over 4 mW,
+       so the configuration adds nothing and states the figures. The drop
+       analysis with them fails for another cause (the SRAM rows' grid,
+       open in the sign-off's pending list)
 
 Second review of the plan
 =========================

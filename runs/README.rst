@@ -93,20 +93,27 @@ macros).
      - 48,759 after the first iteration
      - 20,140 at synthesis (117,760 placed cells at global route)
    * - ``third_full_pass``
-     - 9e15ae7 (up to the tree: ``second_full_pass``)
+     - 9e15ae7 to e09e269 (up to the tree: ``second_full_pass``)
      - global route with less capacity on M2 and M3; detailed route stopped
-       in its first iteration
-     - at global route, repaired, -8.6
-     - at global route -0.04
-     - at global route met with 4 ps margin
+       after its second iteration, whose snapshot was finished to a GDS
+       (variant ``drt1``); full sign-off (FAIL) on it and on the first
+       iteration's (``drt0``)
+     - at global route, repaired, -8.6; routed (sign-off, SS) -64.2
+     - at global route -0.04; routed -2.13
+     - routed -9.7 ps at FF (30 endpoints)
      - 0
-     - not reached
-     - as ``second_full_pass``
+     - 5,464 after the second iteration (38,872 after the first); sign-off
+       DRC 86 markers on 79 sampled windows, LVS 217 shorts
+     - 17,240 cells and 5,027 macros (sign-off); 117,977 placed cells
 
 The trial ``grid_trial`` (commit 7e26eff with a patch to the macro
 placement, no clock tree) passed the point of the first detailed-route
 iteration where both routes above stopped; it was stopped at 90% of that
 iteration.
+
+``runs/signoff.csv`` is generated: ``signoff run ... --record`` writes it
+with the figures of the run; the committed one is from the full sign-off of
+run ``third_full_pass``, variant ``drt1``, commit e09e269.
 
 Records: `first_placement <first_placement/record.rst>`_,
 `second_placement <second_placement/record.rst>`_,
