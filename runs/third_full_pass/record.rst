@@ -90,6 +90,14 @@ Both snapshots were taken through fill, the final stage and the GDS with
 (iteration 0, at three threads while the router ran) and ``drt1``
 (iteration 1, ten threads). No ECO ran on either.
 
+A trial of ``make continue-route DRT_SNAPSHOT=1`` (commit e09e269, twelve
+threads, alone on the machine) repeated pin access (10 minutes), then
+started the router's iteration 0 on the snapshot's wires: 10% done after 6
+minutes, against 2 minutes 15 seconds in the first run, with no violations
+counted yet. So the router does not simply resume from a snapshot's
+violations; whether its later iterations are shorter is not known. It was
+stopped there at the end of the session.
+
 Final stage of ``drt1``
 =======================
 
