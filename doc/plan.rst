@@ -534,6 +534,35 @@ Power grid
   under the pair's full length, and no regular M5 to M8 strap crosses the
   sensor.
 
+Dimensions (``flow/pdn.tcl``, ``flow/power_plan.tcl``):
+
+========  =========================================  ==========================
+Layer     Straps                                      Pitch
+========  =========================================  ==========================
+M1, M2    0.018 um rails on the row edges             0.54 um (two rows)
+M5        0.12 um pairs, 0.072 um apart               5.4 um; 1.08 um over the
+                                                      SRAMs (seven pairs each)
+M6        0.576 um, VSS under each M8 VSS strap and   8 um
+          VDD under each M8 VDD strap
+M7        0.032 um pairs on the two free tracks of    5.376 um
+          one 0.192 um track group
+M8        1.6 um pairs, 1.6 um apart                  8 um
+M9        1.6 um pairs, 1.6 um apart (the pins)       24 um
+========  =========================================  ==========================
+
+Run third_full_pass had M6 at 5.4 um, M7 at 10.752 um and M8 at 24 um. Its
+drop analysis read 6.16% on VDD and 7.94% on VSS at the SRAM rows, and up
+to 4.5% in the cell rows beside them: the SRAMs draw about three quarters of
+the block's current, each row lay between the die edge and the last M8 pair
+inside the core, and a row's current reached M8 through M5 and M6 and single
+minimum-width M7 straps. M7 is the costly layer: a minimum-width strap has
+about 12.5 ohm per um, and the reserved tracks allow no wider one. So each M6
+strap now lies directly under an M8 strap of its net, M7 only joins the two
+in a stack of vias at each crossing, the M8 pairs come every 8 um (M8 carries
+no signals, so the pitch costs no routing), and each SRAM gets its own M5
+pairs over its M4 supply pins. The M8 pitch is a third of the M9 pitch, so
+the pairs either side of the sensor keep their places.
+
 The limits are 2% static drop per rail and 1% at the sensor's pins. The drop
 analysis counts 0.3 mW for the sensor, whose Liberty carries no power, and at
 least 4 mW for each SRAM: the SRAM Liberty's own power, topped up to 4 mW in

@@ -97,6 +97,9 @@ repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 50 -skip_pin_swap -skip_gate_cloning -verbose
 
+# The same padding as the flow's own legalisations
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -20,8 +20,8 @@ proc core_offset {die_offset core_origin pitch} {
 source $::env(FLOW_DIR)/power_plan.tcl
 set m9_offset [core_offset [strap_offset $centre_x $strap_pitch $pair_half] $core_x $strap_pitch]
 set m8_offset [core_offset [strap_offset $centre_y $strap_pitch $pair_half] $core_y $strap_pitch]
-set m7_offset [core_offset [free_track_pair 5.0] $core_x 10.752]
-set m6_offset [core_offset 0.513 $core_y 5.4]
+set m7_offset [core_offset [free_track_pair 2.0] $core_x $m7_pitch]
+set m6_offset $m8_offset
 set m5_offset [core_offset 0.3 $core_x 5.4]
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -34,10 +34,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch 10.752 -offset $m7_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width \
+  -spacing [expr {$strap_width + $pair_half - $m6_width}] -pitch $m8_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_width \
-  -pitch $strap_pitch -offset $m8_offset
+  -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_width \
   -pitch $strap_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -52,7 +53,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAMs: M4 pins to the core's M5 straps
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_m5_pitch -offset 0.6 \
+  -number_of_straps 7
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # Sensor: M6 across its M5 pins, M7 on free tracks, one M8 pair at its centre
 set sensor ""

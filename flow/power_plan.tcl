@@ -5,6 +5,10 @@
 set strap_width 1.6
 set strap_pitch 24.0
 set pair_half $strap_width
+set m8_pitch 8.0
+set m6_width 0.576
+set m7_pitch 5.376
+set sram_m5_pitch 1.08
 
 # Offset of the first VSS strap's centre from the die origin
 proc strap_offset {centre pitch pair_half} {
