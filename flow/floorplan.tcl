@@ -30,7 +30,12 @@ foreach inst [$block getInsts] {
 set track_group 0.192
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width_exact [expr {sqrt($core_area / 2.0)}]
-set width [expr {round($width_exact / $track_group) * $track_group}]
+set width_now [expr {round($width_exact / $track_group) * $track_group}]
+# The outline is fixed at RTL freeze (commit 2602a2d), where this arithmetic
+# gave 139.200 um on the frozen netlist; a later netlist keeps it, and the
+# width that its own area would give is printed for comparison
+set frozen_width 139.200
+set width $frozen_width
 set height [expr {2.0 * $width}]
 set width [format %.3f $width]
 set height [format %.3f $height]
@@ -41,7 +46,8 @@ puts [format "  macros             %6d  %10.2f um2" $macro_count $macro_area]
 puts [format "  all instances              %10.2f um2" [expr {$cell_area + $macro_area}]]
 puts [format "  / %.2f utilization -> core %10.2f um2" $utilization $core_area]
 puts [format "  width = sqrt(core / 2)     %10.3f um" $width_exact]
-puts [format "  width on the %.3f um grid  %10.3f um" $track_group $width]
+puts [format "  width on the %.3f um grid  %10.3f um (this netlist)" $track_group $width_now]
+puts [format "  width fixed at freeze      %10.3f um" $width]
 puts [format "  height = 2 x width         %10.3f um" $height]
 puts [format "  utilization of the outline %10.2f %%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
