@@ -86,9 +86,16 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cluster
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 4
+# Repair margins. Run third_full_pass read setup -8.6 ps and hold +4 ps at
+# global route, but -64.2 ps (SS) and -9.7 ps (FF) in sign-off on the routed
+# wires. An ECO after detailed route is no way round it at this size: on
+# that run's routed database, the ECO's router needed 27 minutes for the
+# first fifth of its first iteration at 8 threads (run eco_trial_drt1), and
+# on a routed database its first three iterations each cover the whole die.
+# So the repairs before routing aim past zero, from the tree on
+export HOLD_SLACK_MARGIN = 12
 export TNS_END_PERCENT = 50
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 30
 
 # Routing: clocks on M4 to M7, signals on M2 to M7
 export MIN_CLK_ROUTING_LAYER = M4
