@@ -432,20 +432,71 @@ module rop_fill_evict
     end
   end
 
+  // Request data. The source of each beat is decoded one cycle ahead and
+  // held one-hot in one register copy for each 32-bit slice of the beat, so
+  // that each copy sits by the multiplexers it drives and the beat position
+  // is on no request data path. With position_q selecting the whole beat,
+  // its 142 loads spread over the L2 port's width cost 64 ps at SS (sign-off
+  // timing, run third_full_pass). Sources: ring beats 0 to 2, the color
+  // clear pattern and the three depth clear slices; none while filling.
+  localparam int SELECT_SLICE = 32;
+  localparam int SELECT_COPIES = BEAT_WIDTH / SELECT_SLICE;
+  localparam int SOURCES = 7;
+
+  logic               filling_next;
+  logic               clearing_l2_next;
+  logic               clear_source_next;
+  logic [SOURCES-1:0] source_next;
+
+  assign filling_next = operation_next == OP_FILL;
+  assign clearing_l2_next = operation_next == OP_CLEAR_L2;
+  assign clear_source_next = ~filling_next & (clearing_l2_next | (position_next == 2'd3));
+  assign source_next[0] = ~filling_next & ~clearing_l2_next & (position_next == 2'd0);
+  assign source_next[1] = ~filling_next & ~clearing_l2_next & (position_next == 2'd1);
+  assign source_next[2] = ~filling_next & ~clearing_l2_next & (position_next == 2'd2);
+  assign source_next[3] = clear_source_next & (plane_next == PLANE_COLOR) & (position_next[1] == 1'b0);
+  assign source_next[4] = clear_source_next & (plane_next == PLANE_DEPTH) & (position_next == 2'd0);
+  assign source_next[5] = clear_source_next & (plane_next == PLANE_DEPTH) & (position_next == 2'd1);
+  assign source_next[6] = clear_source_next & (plane_next == PLANE_DEPTH) & (position_next == 2'd2);
+
+  logic [SOURCES-1:0][BEAT_WIDTH-1:0] source_beat;
+
+  assign source_beat[0] = ring_q[0 +: BEAT_CHUNKS];
+  assign source_beat[1] = ring_q[BEAT_CHUNKS +: BEAT_CHUNKS];
+  assign source_beat[2] = ring_q[2 * BEAT_CHUNKS +: BEAT_CHUNKS];
+  assign source_beat[3] = {(BEAT_WIDTH / 32){clear_color_i}};
+  assign source_beat[4] = depth_pattern[0 +: BEAT_WIDTH];
+  assign source_beat[5] = depth_pattern[BEAT_WIDTH +: BEAT_WIDTH];
+  assign source_beat[6] = depth_pattern[2 * BEAT_WIDTH +: BEAT_WIDTH];
+
+  for (genvar k = 0; k < SELECT_COPIES; k++) begin : g_request_slice
+    logic [SOURCES-1:0] source_q;
+
+    // Reset: idle at position 0 of the pointer plane, so ring beat 0. The
+    // copies are equal by design; keep stops synthesis from merging them.
+    (* keep *)
+    always_ff @(posedge clk_i) begin
+      if (!rst_ni) begin
+        source_q <= SOURCES'(1);
+      end else begin
+        source_q <= source_next;
+      end
+    end
+
+    always_comb begin
+      req_data_o[k * SELECT_SLICE +: SELECT_SLICE] = '0;
+      for (int i = 0; i < SOURCES; i++) begin
+        req_data_o[k * SELECT_SLICE +: SELECT_SLICE] |=
+            {SELECT_SLICE{source_q[i]}} & source_beat[i][k * SELECT_SLICE +: SELECT_SLICE];
+      end
+    end
+  end
+
   // L2 requests: eviction and clear beats, fill reads
   always_comb begin
     req_valid_o = beat_due | (filling & (request_count_q < 7'(TILE_BEATS)));
     req_write_o = ~filling;
     req_addr_o = request_addr_q;
-    case ({clearing_l2, position_q})
-      3'b000:  req_data_o = ring_q[0 +: BEAT_CHUNKS];
-      3'b001:  req_data_o = ring_q[BEAT_CHUNKS +: BEAT_CHUNKS];
-      3'b010:  req_data_o = ring_q[2 * BEAT_CHUNKS +: BEAT_CHUNKS];
-      default: req_data_o = clear_beat;
-    endcase
-    if (filling) begin
-      req_data_o = '0;
-    end
   end
 
   assign fill_ready_o = fill_ready_q;
