@@ -607,9 +607,18 @@ The clock tree stage is built as follows (``flow/cts_pre.tcl``,
    Afterwards each macro gets a ``BUFx4`` at its pin edge, fed from the net
    that drives the leaf buffer nearest to it, so its pins sit at the depth
    of the leaf buffers.
-#. The tree builder clusters up to 24 sinks within 50 um under a leaf
+#. The tree builder clusters up to 24 sinks within 30 um under a leaf
    buffer (``BUFx4``, ``BUFx8`` or ``BUFx12f``). Clock wires are estimated
    with M5's resistance and routed on M4 to M7.
+#. A leaf whose registers lie over 60 um apart (twice the cluster
+   diameter) is split at the widest gap between them, and the far group
+   gets a ``BUFx4`` at its centre (``flow/clock_leaf_span.tcl``). The
+   builder clusters by count as well as by distance, so a small tree can
+   put registers in two places on one leaf: on run ``third_full_pass`` one
+   ``clk_sens`` leaf clocked the sensor interface and, 100 um away, the
+   sensor reset synchronizer, whose clock pins saw 116 ps of slew at TT.
+   On run ``fourth_full_pass`` the step split that leaf and one ``clk_core``
+   delay net with two sinks 73 um apart.
 #. A chain of ``BUFx2`` between the ``clk_axi`` port and its tree's root
    balances the mean insertion. A buffer adds less delay from FF to SS than
    the core tree, so the length is chosen for the smallest larger offset of

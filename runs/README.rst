@@ -105,6 +105,22 @@ macros).
      - 5,464 after the second iteration (38,872 after the first); sign-off
        DRC 86 markers on 79 sampled windows, LVS 217 shorts
      - 17,240 cells and 5,027 macros (sign-off); 117,977 placed cells
+   * - ``fourth_full_pass``
+     - f7187ed (global route's repair margins: 8ca0384)
+     - new power grid, placement padding, clock leaf split, repair margins;
+       placement to global route; detailed route's first iteration, stopped
+       at the end of the session (see its record)
+     - placement -58.2; at global route, repaired, -41.5
+     - placement -0.63; at global route -0.19
+     - at global route -11.0 ps (12 ps margin not reached)
+     - 0
+     - see its record
+     - 22,930 cells and macros at global route; 128,189 instances
+
+The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
+routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
+ECO script on that database, stopped in its router's first iteration) are
+described in the record of ``fourth_full_pass``.
 
 The trial ``grid_trial`` (commit 7e26eff with a patch to the macro
 placement, no clock tree) passed the point of the first detailed-route
@@ -123,4 +139,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `grid_trial <grid_trial/record.rst>`_,
 `first_full_pass <first_full_pass/record.rst>`_,
 `second_full_pass <second_full_pass/record.rst>`_,
-`third_full_pass <third_full_pass/record.rst>`_.
+`third_full_pass <third_full_pass/record.rst>`_,
+`fourth_full_pass <fourth_full_pass/record.rst>`_.
