@@ -53,15 +53,14 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # Placement; the scan chains are stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-# One site of padding either side of every cell: on run third_full_pass, 11,031
-# of the first detailed-route iteration's 38,872 violations were M2
-# end-of-line keep-outs between the pin accesses of abutting cells, spread
-# over the whole core (sign-off's routing check placed the later ones in
-# every 20 um window). The padding adds about a fifth to the cells' area in
-# the placer's eyes, so the target density rises with it
-export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PLACE_DENSITY = 0.60
+# No placement padding. Run fourth_full_pass placed with one site either side
+# of every cell (PLACE_DENSITY 0.60), since 11,031 of third_full_pass's
+# 38,872 first-iteration violations were M2 end-of-line keep-outs between
+# abutting cells: the first iteration counted the same violations within 2%
+# at every tenth, ran 10 to 17% slower, and the wire grew 4%
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2

@@ -129,6 +129,11 @@ taken over from global route. The first iteration's progress against
    10%         0 at 2 min 47 s           0 at 2 min 44 s
    20%         0 at 6 min 03 s           0 at 5 min 18 s
    30%         8,778 at 9 min 28 s       8,945 at 9 min 36 s
+   40%         8,778 at 14 min 34 s      8,945 at 16 min 24 s
+   50%         8,778 at 20 min 31 s      8,945 at 23 min 13 s
+   60%         15,918 at 27 min 08 s     16,182 at 30 min 50 s
+   70%         15,918 at 38 min 40 s     16,182 at 43 min 39 s
+   80%         22,732 at 47 min 08 s     22,478 at 55 min 14 s
 
 Synthesis of the RTL change after freeze (run ``synth_select``)
 ================================================================
@@ -138,3 +143,10 @@ work folder) on commit a2a1e95, whose ``rop_fill_evict`` holds the request
 beat's source in eight register copies: 103,695 standard cells and 19,021
 flops (frozen RTL: 104,105 and 18,965); all 56 copy flops are kept. No
 placement has run on it.
+
+The violations counted along the way match ``third_full_pass``'s within 2%,
+and the iteration runs 10 to 17% slower: one site of padding changed
+neither, and the wire is 4% longer. The end-of-line keep-outs on M2 that
+the padding addressed are thus not what sets the router's pace; what does
+has not been found. The session ended during this iteration; the router's
+own log of the run is ``build/flow_fourth_cts.log`` (not committed).
