@@ -134,6 +134,7 @@ taken over from global route. The first iteration's progress against
    60%         15,918 at 27 min 08 s     16,182 at 30 min 50 s
    70%         15,918 at 38 min 40 s     16,182 at 43 min 39 s
    80%         22,732 at 47 min 08 s     22,478 at 55 min 14 s
+   90%         22,732 at 60 min 49 s     22,478 at 69 min 45 s
 
 Synthesis of the RTL change after freeze (run ``synth_select``)
 ================================================================
@@ -150,3 +151,16 @@ neither, and the wire is 4% longer. The end-of-line keep-outs on M2 that
 the padding addressed are thus not what sets the router's pace; what does
 has not been found. The session ended during this iteration; the router's
 own log of the run is ``build/flow_fourth_cts.log`` (not committed).
+
+The first iteration ended at 1 h 27 min (``third_full_pass``: 1 h 16 min)
+with 39,863 violations (38,872), M2 end-of-line keep-outs 10,317 (11,031):
+
+.. code-block:: text
+
+   Viol/Layer     M1    M2   V2    M3   V3    M4   V4   M5  V5  M6  V6  M7
+   CutSpcTbl       0     0    0     0  565     0  816    0  69   0  10   0
+   EOL             0  1497    0   310    0   368    0   71   0   6   0   3
+   Metal Spacing  79   676    0  2364    0  1185    0  683   0  42   0  18
+   Recheck        29  6176    0  4109    0  1826    0  497   0  70   0   6
+   Short           0  2142   99   862   37   771  138  656  13  89   2   0
+   eolKeepOut      0 10317    0  1147    0  1667    0  417   0  21   0   9
