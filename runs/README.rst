@@ -108,8 +108,8 @@ macros).
    * - ``fourth_full_pass``
      - f7187ed (global route's repair margins: 8ca0384)
      - new power grid, placement padding, clock leaf split, repair margins;
-       placement to global route; detailed route's first iteration, stopped
-       at the end of the session (see its record)
+       placement to global route; detailed route's first iteration (39,863 violations), stopped
+       in its second iteration at the end of the session (see its record)
      - placement -58.2; at global route, repaired, -41.5
      - placement -0.63; at global route -0.19
      - at global route -11.0 ps (12 ps margin not reached)

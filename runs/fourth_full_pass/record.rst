@@ -149,7 +149,7 @@ The violations counted along the way match ``third_full_pass``'s within 2%,
 and the iteration runs 10 to 17% slower: one site of padding changed
 neither, and the wire is 4% longer. The end-of-line keep-outs on M2 that
 the padding addressed are thus not what sets the router's pace; what does
-has not been found. The session ended during this iteration; the router's
+has not been found. The session ended in the second iteration; the router's
 own log of the run is ``build/flow_fourth_cts.log`` (not committed).
 
 The first iteration ended at 1 h 27 min (``third_full_pass``: 1 h 16 min)
