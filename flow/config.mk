@@ -102,6 +102,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Global-route capacity by layer: less on M2 and M3, more use of M6 and M7
 # (flow/global_route_layers.tcl); read at global route, not by the placer
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+# After global route's repair, hold repair at the points where short paths
+# leave long ones (flow/global_route_post.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_post.tcl
 # Detailed route keeps the database of every finished iteration
 # (flow/detail_route_snapshots.tcl)
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_snapshots.tcl

@@ -28,7 +28,7 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco eco-only resume-cts resume-grt resume-route resume-snapshot continue-route \
+.PHONY: synth floorplan place cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route \
 	resume-final early check-floorplan picture
 
 synth:
@@ -89,6 +89,16 @@ resume-cts:
 
 resume-grt:
 	$(ORFS_LAYOUT) do-5_1_grt
+	$(MAKE) --no-print-directory resume-route
+
+# resume-grt-post: the global route step's last part, the hold repair at
+# divergence points (flow/global_route_post.tcl), on the saved 5_1_grt.odb
+# of a run whose global route had no such part; then as resume-route.
+resume-grt-post:
+	rm -f $(FLOW_WORK)/logs/asap7/douai_rop/base/5_1_grt_post.log
+	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/global_route_post_run.tcl RUN_LOG_NAME_STEM=5_1_grt_post
+	@grep -q '^global_route_post: database written' $(FLOW_WORK)/logs/asap7/douai_rop/base/5_1_grt_post.log || \
+	  { echo "resume-grt-post: the script did not write its database"; exit 1; }
 	$(MAKE) --no-print-directory resume-route
 
 resume-route:
