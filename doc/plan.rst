@@ -635,6 +635,28 @@ The clock tree stage is built as follows (``flow/cts_pre.tcl``,
    From here on the HB delay cells, which the platform bars, are allowed for
    hold repair: one gives the delay of three or four ``BUFx2`` at FF.
 
+Hold repair after global route
+------------------------------
+
+Each SRAM write-data input is reached by two kinds of path: the data word,
+a few gates from its ring or history register, and the word select, a
+fanout tree of several hundred picoseconds that meets the data in the last
+gates before the pin. The flow's hold repair puts its delay cells on the
+net at the pin, where both pass, so each cell also lengthens the select
+path. On run ``sixth_full_pass`` it stopped at the setup margin (RSZ-0064)
+with 116 SRAM data inputs at -69.4 ps at FF after global route.
+
+The global route step therefore ends with a repair of its own
+(``flow/hold_divergence.tcl``, from ``flow/global_route_post.tcl``). Each
+endpoint short of the hold margin has up to eight of its fastest paths
+walked back, and a delay cell (``HB1xp67`` to ``HB4xp67``, by the delay
+missing) goes on the input pin of the path with the most setup slack, that
+is a pin which only short paths pass, if that slack keeps the setup margin
+after the cell's slow-corner delay. The cells of a round are legalized and
+routed globally before the next round times them. On the saved global
+route of run ``sixth_full_pass`` (commit 95f0155) it took six rounds and
+436 cells: hold at FF +12.0 ps, setup +8.3 ps, both TNS 0.
+
 Latency and throughput budget
 =============================
 
