@@ -140,6 +140,19 @@ macros).
      - 0
      - 40,060 after the first iteration
      - 103,695 cells at synthesis, 52.15% of the core at the floorplan
+   * - ``seventh_full_pass``
+     - 95f0155 (hold repair at divergence points) on ``sixth_full_pass``'s
+       global route; sign-off at 120390b
+     - hold repair, detailed route iterations 0 and 1 (40,272 and 5,756
+       violations), stopped; the iteration-1 snapshot finished to the GDS
+       (variant ``drt1``) and signed off
+     - at global route +8.3; final stage (flow's report) -32.2
+     - at global route 0; final stage -0.41
+     - at global route +12.0 ps after 436 delay cells (from -69.4 ps);
+       final stage 2 misses
+     - 0
+     - 5,756 after the second iteration
+     - 22,944 um² (59% by the flow's count), 127,329 instances without fill
 
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
@@ -166,4 +179,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `third_full_pass <third_full_pass/record.rst>`_,
 `fourth_full_pass <fourth_full_pass/record.rst>`_,
 `fifth_full_pass <fifth_full_pass/record.rst>`_,
-`sixth_full_pass <sixth_full_pass/record.rst>`_.
+`sixth_full_pass <sixth_full_pass/record.rst>`_,
+`seventh_full_pass <seventh_full_pass/record.rst>`_.

@@ -130,3 +130,97 @@ with 31 loads and a ``BUFx3`` with 40) and an ``AO22x1`` that drives
 name. The slew misses are on such nets (worst 380.1 ps against 320 ps).
 Hold, which missed by 69.4 ps at FF on the unrepaired global route, has 2
 misses left in this report.
+
+Sign-off of ``drt1``
+====================
+
+``signoff run signoff/douai_rop.toml -D variant=drt1 --record --out
+build/signoff/full_seventh_drt1 -j 12`` at commit 120390b, 55 minutes. The
+excerpt is in ``signoff_drt1.txt`` (``runs/signoff_excerpt.py``); its
+figures replace those of ``third_full_pass`` in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL douai_rop (not signed off): 21 passed; failed: ir; open:
+   routing, drc, lvs, slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+ir failed only on its pending row, under which nothing failed: the static
+drop is VDD 1.86% (13.0 mV) and VSS 1.81%, limit 2%, at 132.8 mW (103.7
+mW in the SRAMs). The row is removed. Against ``third_full_pass``, the
+last routed database signed off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``third_full_pass`` (``drt1``)
+     - ``seventh_full_pass`` (``drt1``)
+   * - Setup, SS, func
+     - -64.2 ps, 164 endpoints, TNS -2.13 ns
+     - -32.2 ps, 39 endpoints, TNS -0.41 ns
+   * - Hold, FF
+     - -9.7 ps, 30 endpoints
+     - -3.8 ps, 1 endpoint (an SRAM write mask)
+   * - Hold, TT / SS
+     - -3.9 ps / -0.5 ps
+     - +16.0 ps / +24.8 ps
+   * - Static drop VDD / VSS
+     - 6.16% / 7.94%
+     - 1.86% / 1.81%
+   * - Slew over 0.32 ns, SS / TT / FF
+     - 170 / 125 / 143 pins
+     - 159 / 81 / 105 pins
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 116.3 ps on 4 pins (clk_sens)
+     - 83.8 ps on 27 pins (clk_axi registers)
+   * - Port skew at SS (limit 45.5 ps)
+     - passed
+     - 49.8 ps on 1 of 2,054 port registers
+   * - Router violations left; LVS shorts
+     - 5,464; 217
+     - 5,756; 207
+   * - DRC markers on 79 windows
+     - 86
+     - 130
+
+Own checks on ``drt1``
+======================
+
+``make -k checks CHECKS_ODB=.../drt1/6_final.odb
+CHECKS_SIGNOFF=build/signoff/full_seventh_drt1`` with sign-off's SS and FF
+SPEF for the clock report, commit 120390b (the sensor-pin check run again
+once the sign-off report existed):
+
+.. code-block:: text
+
+   PASS  utilization (standard cells and macros over the core): 58.91%, at most 62%, start 52%
+   PASS  SLVT share of logic cells: 7.30%, at most 35%
+   PASS  no shape on or beside a reserved M7 track: 0 found
+   PASS  no instance within 3 um of u_sensor: 0 inside
+   PASS  u_sensor/VDD on VDD: drop 0.756 mV = 0.108% of the supply, at most 1%
+   PASS  u_sensor/VSS on VSS: drop 0.752 mV = 0.107% of the supply, at most 1%
+   PASS  mean clk_axi register insertion -21.7 ps from clk_core's, at most 30 ps (ss)
+   FAIL  mean clk_axi register insertion -32.0 ps from clk_core's, at most 30 ps (ff)
+
+Clock report at SS: ``clk_core`` registers 18,875 pins, mean insertion
+428.3 ps, skew 110.2 ps; the SRAM clock pins (34) mean 493.0 ps, up to
+589.1 ps; 13,299 hold buffers (``hold<N>``, 13,229 of them ``HB4xp67``)
+beside the 436 cells of the divergence repair.
+
+Open after this run
+===================
+
+* Routing: iterations 2 onward. Iterations 0 to 2 each take over an hour
+  at this size, and a database read from disk carries no violation
+  markers, so the router cannot go on from a snapshot in its
+  repair-only iterations. OpenROAD's ``detailed_route -single_step_dr``
+  with ``drt::step_dr`` runs one row of the iteration table at a time;
+  continuing a snapshot of iteration 1 with rows 2 to 64 would follow the
+  stock schedule. Not tried.
+* Setup and slew on the plane select of ``rop_fill_evict`` (the worst
+  paths and most slew misses).
+* One SRAM write-mask input 3.8 ps short of hold at FF.
+* Clock-pin slew at TT on ``clk_axi`` registers, port skew on one input
+  register, and the ``clk_axi`` balance at FF (32.0 ps).
