@@ -42,7 +42,7 @@ bench-quality:
 # then the flow through placement with its early sign-off and floorplan check
 test: model-test cases-check views-check unit bench bench-quality
 
-ci: test place early check-floorplan simulation-checks
+ci: test place early check-floorplan simulation-checks continue-route-check
 
 # Every stage from a clean checkout to the GDS, the ECO included, then the
 # full sign-off and the project's own checks and simulations on its result.

@@ -28,7 +28,7 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route \
+.PHONY: synth floorplan place cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route continue-route-check \
 	resume-final early check-floorplan picture
 
 synth:
@@ -125,17 +125,28 @@ resume-snapshot:
 	$(ORFS_FLOW) FLOW_VARIANT=$(SNAPSHOT_VARIANT) DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)" \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# continue-route: detailed route again from the snapshot of iteration
-# DRT_SNAPSHOT, keeping its wires, then as resume-route's later stages.
+# continue-route: detailed route from the snapshot of iteration
+# DRT_SNAPSHOT (0 or 1), keeping its wires, on the router's stock schedule
+# from the next iteration (flow/continue_route.tcl), then as resume-route's
+# later stages. DRT_END_ITERATION, if set, ends the router after that
+# iteration with the violations it leaves.
+DRT_END_ITERATION ?=
+
 continue-route:
 	@test -n "$(DRT_SNAPSHOT)" || { echo "continue-route: set DRT_SNAPSHOT to an iteration number"; exit 1; }
 	cp $(FLOW_RESULTS)/drt_snapshots/drt_iter$(DRT_SNAPSHOT).odb $(FLOW_RESULTS)/5_2_route_start.odb
 	rm -f $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log
-	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/continue_route.tcl RUN_LOG_NAME_STEM=5_2_route_continue
+	DRT_SNAPSHOT=$(DRT_SNAPSHOT) DRT_END_ITERATION=$(DRT_END_ITERATION) \
+	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/continue_route.tcl RUN_LOG_NAME_STEM=5_2_route_continue
 	@grep -q '^continue_route: database written' $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log || \
 	  { echo "continue-route: the router did not write its database"; exit 1; }
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory resume-final
+
+# continue-route-check: the continuation on a small design
+# (tests/check_continue_route.sh), about three minutes at two threads
+continue-route-check:
+	bash tests/check_continue_route.sh build/continue_route_trial
 
 resume-final:
 	$(ORFS_LAYOUT) do-finish do-gds
