@@ -622,7 +622,13 @@ The clock tree stage is built as follows (``flow/cts_pre.tcl``,
 #. A chain of ``BUFx2`` between the ``clk_axi`` port and its tree's root
    balances the mean insertion. A buffer adds less delay from FF to SS than
    the core tree, so the length is chosen for the smallest larger offset of
-   the two corners.
+   the two corners. The offsets counted are those that routing is expected
+   to leave: the routed wires add more delay to the core tree than to the
+   small AXI tree, and on run ``seventh_full_pass`` the offset ``clk_core``
+   minus ``clk_axi`` moved from -7.3 ps (SS) and +12.4 ps (FF) after the
+   tree to +21.7 ps and +32.0 ps on the routed database, outside the 30 ps
+   at FF. The chain is therefore chosen for the offsets after the tree plus
+   29.0 ps at SS and 19.6 ps at FF (``flow/clock_balance.tcl``).
 #. The sensor's ``start`` input must hold 300 ps after ``ref_clk`` (its
    Liberty view), more than its launching flop gives at FF. A chain of
    ``HB4xp67`` delay cells is put in front of the pin, one at a time, until
@@ -656,6 +662,33 @@ after the cell's slow-corner delay. The cells of a round are legalized and
 routed globally before the next round times them. On the saved global
 route of run ``sixth_full_pass`` (commit 95f0155) it took six rounds and
 436 cells: hold at FF +12.0 ps, setup +8.3 ps, both TNS 0.
+
+Detailed route in parts
+-----------------------
+
+The router's iterations 0 to 2 each rip up and reroute every net of the die
+(rip-up mode ALL); from iteration 3 on it works only at its violation
+markers. At this size iterations 0 and 1 took 69 and 108 minutes at twelve
+threads (run ``seventh_full_pass``), so the whole detailed route does not
+fit beside the stages before it in one working session. The router writes
+its database after every iteration (``flow/detail_route_snapshots.tcl``),
+and ``make continue-route DRT_SNAPSHOT=N`` goes on from the database of
+iteration N (``flow/continue_route.tcl``).
+
+A database read from disk has no violation markers, and a repair-only
+iteration without markers returns at once. The continuation therefore runs
+the router in single-step mode: iterations 0 to N first, each as a
+repair-only step that routes nothing and only brings the router's iteration
+count to N+1, then from iteration N+1 each row of the stock schedule
+(``flow/detail_route_schedule.tcl``) in turn, until no violation is left or
+``DRT_END_ITERATION`` is reached. Iteration N+1 must be one that routes
+every clip, so N is 0 or 1. The router's cost history of the earlier
+iterations is not carried over.
+
+``make continue-route-check`` runs it on a small design (the flow's example
+``gcd`` at 70% utilization, ``tests/cases/continue_route/config.mk``): the
+stock route with its snapshots, the continuation from iteration 0, which
+must write its database, and one from iteration 2, which must be refused.
 
 Latency and throughput budget
 =============================

@@ -6,6 +6,21 @@
 set ::balance_cell BUFx2_ASAP7_75t_L
 set ::balance_limit_ps 30.0
 
+# The routed wires move the two means apart: on run seventh_full_pass the
+# offset clk_core minus clk_axi read -7.3 ps at SS and +12.4 ps at FF after
+# the tree (placement parasitics, run sixth_full_pass's tree) and +21.7 ps
+# and +32.0 ps on the routed database (sign-off's extraction), since the
+# core tree's longer wires gain more delay than the AXI tree's. The chain
+# is chosen for the offsets that routing is expected to leave: the measured
+# ones plus these shifts, {SS FF}, in ps.
+set ::balance_routing_shift_ps {29.0 19.6}
+
+# The offsets {slow fast} that routing is expected to leave
+proc routed_offsets {slow fast} {
+  lassign $::balance_routing_shift_ps slow_shift fast_shift
+  return [list [expr {$slow + $slow_shift}] [expr {$fast + $fast_shift}]]
+}
+
 # clk_core minus clk_axi mean register insertion, in ps, as {slow fast}
 proc clock_offsets {} {
   lassign [::clock_arrival::measure clk_core] name pins core

@@ -123,7 +123,7 @@ if {min($slow_offset, $fast_offset) > 0} {
   add_balance_buffers 1
   estimate_parasitics -placement
   lassign [clock_offsets] slow_one fast_one
-  set count [expr {1 + [balance_change $slow_one $fast_one \
+  set count [expr {1 + [balance_change {*}[routed_offsets $slow_one $fast_one] \
     [expr {$slow_offset - $slow_one}] [expr {$fast_offset - $fast_one}]]}]
   if {$count > 1} {
     add_balance_buffers [expr {$count - 1}]
@@ -131,7 +131,8 @@ if {min($slow_offset, $fast_offset) > 0} {
     lassign [clock_offsets] slow_offset fast_offset
     set ::balance_slow_step [expr {($slow_one - $slow_offset) / ($count - 1)}]
     set ::balance_fast_step [expr {($fast_one - $fast_offset) / ($count - 1)}]
-    set extra [balance_change $slow_offset $fast_offset $::balance_slow_step $::balance_fast_step]
+    set extra [balance_change {*}[routed_offsets $slow_offset $fast_offset] \
+      $::balance_slow_step $::balance_fast_step]
     if {$extra > 0} {
       add_balance_buffers $extra
       estimate_parasitics -placement
@@ -159,8 +160,10 @@ detailed_placement
 # The repair moves the means a little: trim the chain and repair hold again
 estimate_parasitics -placement
 lassign [clock_offsets] slow_offset fast_offset
-if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps / 2 && $::balance_slow_step > 0} {
-  set change [balance_change $slow_offset $fast_offset $::balance_slow_step $::balance_fast_step]
+lassign [routed_offsets $slow_offset $fast_offset] slow_routed fast_routed
+if {max(abs($slow_routed), abs($fast_routed)) > $::balance_limit_ps / 2 && $::balance_slow_step > 0} {
+  set change [balance_change {*}[routed_offsets $slow_offset $fast_offset] \
+    $::balance_slow_step $::balance_fast_step]
   if {$change > 0} {
     add_balance_buffers $change
   } elseif {$change < 0} {
@@ -173,6 +176,7 @@ if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps / 2 && $::ba
 }
 puts [format "cts_post: after repair %d balance buffers, clk_core - clk_axi mean insertion %.1f ps SS, %.1f ps FF" \
   [llength [balance_chain]] $slow_offset $fast_offset]
+puts [format "cts_post: expected after routing %.1f ps SS, %.1f ps FF" {*}[routed_offsets $slow_offset $fast_offset]]
 if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps} {
   puts [format "cts_post: WARNING clk_axi offset exceeds %.0f ps" $::balance_limit_ps]
 }
