@@ -93,6 +93,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # on a routed database its first three iterations each cover the whole die.
 # So the repairs before routing aim past zero, from the tree on
 export HOLD_SLACK_MARGIN = 12
+# Slew: on run seventh_full_pass sign-off found 159 pins over the 320 ps
+# limit at SS on the routed wires (worst 383 ps, 20% over), on nets that the
+# repairs before routing had seen under it; they repair to 20% below it
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 50
 export SETUP_SLACK_MARGIN = 30
 
