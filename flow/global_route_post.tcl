@@ -10,6 +10,21 @@
 # and to the guide file.
 source $::env(FLOW_DIR)/hold_divergence.tcl
 hold_divergence::repair $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) fast 12
+# The SRAM inputs again, to 20 ps: on run seventh_full_pass the routed wires
+# took 15.8 ps of the 12 ps margin from one SRAM write-mask input (-3.8 ps
+# at FF in sign-off)
+set sram_inputs {}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] \
+               -filter "direction == input"] {
+  if {![get_property $pin is_clock]} {
+    lappend sram_inputs $pin
+  }
+}
+if {[llength $sram_inputs] == 0} {
+  error "global_route_post: no SRAM input pins found"
+}
+puts "global_route_post: [llength $sram_inputs] SRAM input pins repaired to 20 ps"
+hold_divergence::repair 20 $::env(SETUP_SLACK_MARGIN) fast 12 $sram_inputs
 puts "After the hold repair at the divergence points"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

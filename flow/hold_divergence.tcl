@@ -47,10 +47,10 @@ proc hold_divergence::cell_for {missing_ps} {
   return HB4xp67_ASAP7_75t_R
 }
 
-# One round over the paths short of target_ps at the fast scene. Returns a
-# dict: short (paths short), placed (cells added), blocked (paths with no
-# pin that keeps the setup margin)
-proc hold_divergence::round {target_ps setup_margin_ps fast_scene} {
+# One round over the paths short of target_ps at the fast scene, to the
+# pins to_pins only if given. Returns a dict: short (paths short), placed
+# (cells added), blocked (paths with no pin that keeps the setup margin)
+proc hold_divergence::round {target_ps setup_margin_ps fast_scene {to_pins {}}} {
   variable slow_cost_ps
   variable added
   set block [ord::get_db_block]
@@ -61,7 +61,11 @@ proc hold_divergence::round {target_ps setup_margin_ps fast_scene} {
   # select can pick, each with a gate of its own: up to eight of them per
   # endpoint and round
   set shorts {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $fast_scene \
+  set to {}
+  if {[llength $to_pins] > 0} {
+    set to [list -to $to_pins]
+  }
+  foreach path_end [find_timing_paths -path_delay min -scenes $fast_scene {*}$to \
                       -group_path_count 1000000 -endpoint_path_count 8 -unique_paths_to_endpoint \
                       -slack_max $target_ps] {
     set pins {}
@@ -117,12 +121,12 @@ proc hold_divergence::round {target_ps setup_margin_ps fast_scene} {
 # Rounds until no path is short, or none of the short ones can take a cell.
 # Each round's cells are legalized and their nets routed incrementally, and
 # the next round times them on those routes.
-proc hold_divergence::repair {target_ps setup_margin_ps fast_scene max_rounds} {
+proc hold_divergence::repair {target_ps setup_margin_ps fast_scene max_rounds {to_pins {}}} {
   # The legalizer's grid is set up by its first run; insert_buffer needs it
   detailed_placement
   for {set round 1} {$round <= $max_rounds} {incr round} {
     global_route -start_incremental
-    set result [round $target_ps $setup_margin_ps $fast_scene]
+    set result [round $target_ps $setup_margin_ps $fast_scene $to_pins]
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
