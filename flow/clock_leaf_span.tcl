@@ -107,3 +107,82 @@ proc split_wide_clock_leaves {block root_net_names max_span_um buffer_cell} {
   puts "clock_leaf_span: $index leaf nets split (sinks over $max_span_um um apart)"
   return $index
 }
+
+# Leaf buffers far from their registers
+# The tree builder can leave a small tree's buffers beside its root: on run
+# eighth_full_pass every clk_axi leaf buffer stood within 5 um of the port's
+# balance chain, 34 to 59 um from the registers it clocks (the AXI read-data
+# registers at the west of the south edge), and those registers' clock pins
+# saw 65 to 70 ps of slew at SS on placement estimates from a buffer whose
+# own output had 22 ps (on run seventh_full_pass 83.8 ps at TT after
+# routing, limit 60). A leaf buffer farther than max_distance_um from the
+# centre of its registers is moved to that centre, so that the long wire is
+# on the net above it, whose only loads are buffer inputs. A leaf that also
+# feeds a buffer (such as the far group's buffer of split_wide_clock_leaves)
+# stays: moving it would lengthen the wire to that buffer.
+proc move_far_leaf_buffers {block root_net_names max_distance_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set max_distance [expr {$max_distance_um * $dbu}]
+  set moved 0
+  foreach root $root_net_names {
+    foreach leaf [clock_leaf_nets $block $root] {
+      lassign $leaf net sinks
+      set driver [[$net getFirstOutput] getInst]
+      set name [[$driver getMaster] getName]
+      if {![string match BUF* $name] && ![string match INV* $name]} {
+        continue
+      }
+      # The tree builder's dummy loads (buffers and inverters that drive
+      # nothing) go with the leaf buffer
+      set feeds_buffer 0
+      set dummies {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set load_name [[$load getMaster] getName]
+        if {![string match BUF* $load_name] && ![string match INV* $load_name]} {
+          continue
+        }
+        if {[[$load findITerm Y] getNet] eq "NULL"} {
+          lappend dummies $load
+        } else {
+          set feeds_buffer 1
+        }
+      }
+      if {$feeds_buffer} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set centre_x [expr {$sum_x / [llength $sinks]}]
+      set centre_y [expr {$sum_y / [llength $sinks]}]
+      set box [$driver getBBox]
+      set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+      if {$distance <= $max_distance} {
+        continue
+      }
+      # The cell's origin so that its centre lands on the registers' centre
+      set x [expr {round($centre_x - ([$box xMax] - [$box xMin]) / 2.0)}]
+      set y [expr {round($centre_y - ([$box yMax] - [$box yMin]) / 2.0)}]
+      foreach inst [concat [list $driver] $dummies] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "clock_leaf_span: %s (%s, %d sinks, %d dummy loads) moved %.1f um to the centre of its registers (%.1f, %.1f) um" \
+        [$driver getName] $name [llength $sinks] [llength $dummies] [expr {$distance / $dbu}] \
+        [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
+      incr moved
+    }
+  }
+  puts "clock_leaf_span: $moved leaf buffers moved (over $max_distance_um um from their registers)"
+  return $moved
+}

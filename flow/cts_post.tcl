@@ -97,10 +97,13 @@ dict for {inst_name pin_names} $macro_pins {
   incr index
 }
 
-# Leaf nets whose registers lie in two places get a buffer for the far group
-# (flow/clock_leaf_span.tcl); 60 um is twice the tree's cluster diameter
+# Leaf nets whose registers lie in two places get a buffer for the far
+# group, and leaf buffers over 20 um from the centre of their registers are
+# moved to it (flow/clock_leaf_span.tcl); 60 um is twice the tree's cluster
+# diameter
 source $::env(FLOW_DIR)/clock_leaf_span.tcl
 split_wide_clock_leaves $block {clk_core clk_axi clk_sens} 60 BUFx4_ASAP7_75t_L
+move_far_leaf_buffers $block {clk_core clk_axi clk_sens} 20
 
 # Constraints with the built tree
 set ::clock_tree_built 1
