@@ -619,6 +619,14 @@ The clock tree stage is built as follows (``flow/cts_pre.tcl``,
    sensor reset synchronizer, whose clock pins saw 116 ps of slew at TT.
    On run ``fourth_full_pass`` the step split that leaf and one ``clk_core``
    delay net with two sinks 73 um apart.
+#. A leaf buffer over 20 um from the centre of its registers, and feeding
+   no working buffer, is moved to that centre together with the tree
+   builder's dummy loads on its net (``flow/clock_leaf_span.tcl``). The
+   builder left every ``clk_axi`` leaf buffer beside the port, up to 59 um
+   from the AXI read-data registers at the west of the south edge; their
+   clock pins saw up to 70 ps of slew at SS on placement estimates, and
+   27 of them 83.8 ps at TT after routing on run ``seventh_full_pass``
+   (limit 60 ps). Moved, the worst read 17.4 ps at SS on the same tree.
 #. A chain of ``BUFx2`` between the ``clk_axi`` port and its tree's root
    balances the mean insertion. A buffer adds less delay from FF to SS than
    the core tree, so the length is chosen for the smallest larger offset of
