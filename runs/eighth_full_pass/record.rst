@@ -138,3 +138,138 @@ Twelve threads, with a snapshot after every iteration.
    * - 0
      - 40,068
      - 26 min 39 s
+   * - 1
+     - 5,609
+     - 45 min
+   * - 2
+     - 3,848
+     - 29 min 21 s
+   * - 3 (the first repair-only iteration)
+     - 141
+     - 16 min 24 s
+   * - 4 to 26
+     - 10 after iteration 4, 3 after 20, 0 after 26
+     - about 18 min in all
+
+The router finished with no violation after iteration 26 and no antenna
+violation (``5_2_route.log``: 2 h 20 min 31 s, peak 43.6 GB); this is the
+first complete detailed route of the design. Fill, final stage and GDS
+followed (``make resume-cts`` chains them). The ECO stage that the chain
+starts next was stopped at its start, so that the routed database could be
+signed off within the session; it has not run.
+
+The flow's final report (its own extraction, the SPEF read once for both
+corners):
+
+.. code-block:: text
+
+   worst slack max -62.83
+   tns max -464.44
+   setup violation count 28
+   hold violation count 0
+   max slew violation count 21
+
+Sign-off
+========
+
+``signoff run signoff/douai_rop.toml -D variant=base --record --out
+build/signoff/full_eighth -j 12``, flow of commit 165f20d, 20 minutes.
+The excerpt is in ``signoff_base.txt`` (``runs/signoff_excerpt.py``); its
+figures replace those of ``seventh_full_pass`` in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL douai_rop (not signed off): 22 passed; failed: routing,
+   drc, lvs; open: slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+routing, drc and lvs failed only on their pending rows, under which
+nothing failed: the routed wires pass the routing check, the DRC deck
+found no judged marker on its 79 windows, and the traced GDS matches the
+netlist. The rows are removed. Against ``seventh_full_pass``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``seventh_full_pass`` (``drt1``)
+     - ``eighth_full_pass`` (``base``)
+   * - Router violations; LVS shorts; DRC markers
+     - 5,756 (stopped after iteration 1); 207; 130
+     - 0; 0; 0
+   * - Setup, SS, func
+     - -32.2 ps, 39 endpoints, TNS -0.41 ns
+     - -62.8 ps, 28 endpoints, TNS -0.46 ns
+   * - Hold, FF / TT / SS
+     - -3.8 ps / +16.0 ps / +24.8 ps
+     - +5.0 ps / +10.7 ps / +18.2 ps
+   * - Slew over 0.32 ns, SS / FF
+     - 159 / 105 pins
+     - 21 / 25 pins
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 83.8 ps on 27 pins (clk_axi registers)
+     - 62.4 ps on 1 pin (u_pipeline.history_pointers_q[88])
+   * - Port skew at SS (limit 45.5 ps)
+     - 49.8 ps on u_frag_in.skid_q[263]
+     - 59.9 ps on the same register
+   * - Static drop VDD; power
+     - 1.86%; 132.8 mW
+     - 1.86% (13.0 mV); 132.8 mW
+
+The worst setup path starts at ``u_fill_evict.word_count_q[0]``, the
+ring's word select, runs through two ``BUFx10`` of 101 loads each to the
+gate where it meets a data word, then through ``hold34628``, an
+``HB4xp67`` of the flow's own hold repair (195 ps at SS), to
+``u_sram_dep[1].u_macro/wdata_in[19]``. The select pays the delay that
+the data word's hold needed, which is what the repair at divergence
+points avoids; the flow's hold repairs after the tree and at global route
+run before it and place such cells. The other misses end at SRAM
+write-data inputs and at ``u_sensor_if.code_o``.
+
+Own checks
+==========
+
+``make -k checks CHECKS_ODB=.../base/6_final.odb
+CHECKS_SIGNOFF=build/signoff/full_eighth`` with sign-off's SS and FF SPEF,
+commit 165f20d:
+
+.. code-block:: text
+
+   PASS  utilization (standard cells and macros over the core): 59.03%, at most 62%, start 52%
+   PASS  SLVT share of logic cells: 7.38%, at most 35%
+   PASS  no shape on or beside a reserved M7 track: 0 found
+   PASS  no instance within 3 um of u_sensor: 0 inside
+   PASS  u_sensor/VDD on VDD: ... drop 0.756 mV = 0.108% of the supply, at most 1%
+   PASS  u_sensor/VSS on VSS: ... drop 0.752 mV = 0.107% of the supply, at most 1%
+   PASS  mean clk_axi register insertion +17.1 ps from clk_core's, at most 30 ps (ss)
+   PASS  mean clk_axi register insertion -10.2 ps from clk_core's, at most 30 ps (ff)
+
+The balance chain was set after the tree for an expected routed offset
+(clk_core minus clk_axi) of -17.6 ps at SS and +11.5 ps at FF; the routed
+wires gave -17.1 ps and +10.2 ps. Clock report at SS:
+
+.. code-block:: text
+
+   clock      sinks         pins    min ps   mean ps    max ps   skew ps
+   clk_core   registers    18875     376.0     420.8     484.0     108.1
+   clk_core   macros          34     450.0     498.7     574.4     124.4
+   clk_axi    registers      123     422.4     437.9     455.7      33.2
+   clk_sens   registers       23     119.5     131.7     183.7      64.2
+   INFO  hold buffers (instances hold<N>): 13604 (13441 HB4xp67_ASAP7_75t_R, ...)
+
+Picture
+=======
+
+``final_units.png``: the routed database, cells coloured by unit (``make
+picture PICTURE_ODB=.../base/6_final.odb``).
+
+Open after this run
+===================
+
+* Setup at the SRAM write-data inputs, where the flow's hold cells sit
+  after the join of select and data: leaving those inputs to the repair
+  at divergence points alone has not been tried.
+* Slew on 21 pins at SS, clock-pin slew on one register, port skew on
+  ``u_frag_in.skid_q[263]``.
+* The ECO stage on this routed database.
