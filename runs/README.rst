@@ -153,6 +153,16 @@ macros).
      - 0
      - 5,756 after the second iteration
      - 22,944 um² (59% by the flow's count), 127,329 instances without fill
+   * - ``eighth_full_pass``
+     - RTL 0a9472b, flow 165f20d
+     - the whole flow from a clean build; detailed route complete (0
+       violations after 26 iterations); full sign-off
+     - placement -94.4; at global route -6.1; final stage -62.8
+     - placement -4.76; final stage -0.46
+     - at global route +9.8 ps after 550 delay cells; sign-off FF +5.0 ps
+     - 0
+     - 0 (sign-off, 79 windows)
+     - 17,818 (cells, sign-off)
 
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
@@ -180,4 +190,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `fourth_full_pass <fourth_full_pass/record.rst>`_,
 `fifth_full_pass <fifth_full_pass/record.rst>`_,
 `sixth_full_pass <sixth_full_pass/record.rst>`_,
-`seventh_full_pass <seventh_full_pass/record.rst>`_.
+`seventh_full_pass <seventh_full_pass/record.rst>`_,
+`eighth_full_pass <eighth_full_pass/record.rst>`_.
