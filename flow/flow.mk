@@ -57,9 +57,13 @@ final: route
 	$(ORFS_LAYOUT) finish
 
 # Timing ECO on a copy of the routed database, finished with its own fill,
-# report and GDS in the flow variant "eco" (flow/eco.tcl). ECO_ROUTE=0 in
-# the environment limits it to the threshold-voltage swaps, which keep every
-# wire and need no detailed route (run eco_trial)
+# report and GDS in the flow variant "eco" (flow/eco.tcl). ECO_ROUTE=0, the
+# default, limits it to the threshold-voltage swaps, which keep every wire
+# and need no detailed route (run eco_trial); ECO_ROUTE=1 adds the steps that
+# insert, move and resize cells and route their nets again, a part that has
+# not yet reached its detailed route in any run
+ECO_ROUTE ?= 0
+export ECO_ROUTE
 eco: final
 	$(MAKE) --no-print-directory eco-only
 
