@@ -51,19 +51,39 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] $inst
   }
 }
+
+# Cells within each channel's x range. They keep the order of the design's
+# instances, which sets the order of removal and so the database written.
+set candidates {}
+foreach region $channels {
+  lassign $region x0 y0 x1 y1
+  set names {}
+  dict for {name inst} $placed {
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMin] >= $x0 && [$inst_box xMax] <= $x1} {
+      lappend names $name
+    }
+  }
+  lappend candidates $names
+}
+
 set removed_rows 0
 set removed_cells 0
 foreach row [$block getRows] {
   set box [$row getBBox]
   set row_centre [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach region $channels {
+  foreach region $channels names $candidates {
     lassign $region x0 y0 x1 y1
     # The first and last rows reach a little past the macros' edges
     if {[$box xMin] < $x0 || [$box xMax] > $x1 || $row_centre < $y0 || $row_centre > $y1} {
       continue
     }
     set row_region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    dict for {name inst} $placed {
+    foreach name $names {
+      if {![dict exists $placed $name]} {
+        continue
+      }
+      set inst [dict get $placed $name]
       if {[inside [$inst getBBox] $row_region]} {
         if {![string match *TAP* [[$inst getMaster] getName]]} {
           error "channel_rows: unexpected [[$inst getMaster] getName] $name in a channel row"
