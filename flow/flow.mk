@@ -17,8 +17,17 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_DONT_USE_LAYOUT := *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS_FLOW = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+# FLOW_METRICS=0 leaves out the metrics reports that each stage writes after its
+# work (timing, slew and floating nets, about two minutes a stage at placement);
+# they change no database
+FLOW_METRICS ?= 1
+
+# The flow runs its steps one at a time, also under make -j: its rule for the
+# synthesized netlist and constraints names two targets, which parallel jobs
+# would each make
+ORFS_FLOW = $(MAKE) --no-print-directory -j1 --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+	$(if $(filter 0,$(FLOW_METRICS)),SKIP_REPORT_METRICS=1)
 ORFS = $(ORFS_FLOW) FLOW_VARIANT=base DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_LAYOUT = $(ORFS_FLOW) FLOW_VARIANT=base DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)"
 ORFS_ECO = $(ORFS_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)"
@@ -28,7 +37,7 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route continue-route-check \
+.PHONY: synth floorplan place place-stage cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route continue-route-check \
 	resume-final early check-floorplan picture
 
 synth:
@@ -41,8 +50,11 @@ synth:
 floorplan: synth
 	$(ORFS) floorplan
 
-place: floorplan
+# place-stage: the place stage alone (CI); place adds the placement report
+place-stage: floorplan
 	$(ORFS) place
+
+place: place-stage
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
 # Clock tree, routing and the final database with its GDS; each stage
