@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 CONFIG := signoff/douai_rop.toml
 BUILD := build
 
-.PHONY: all test ci signoff signoff-only cases cases-check model-test views-check unit bench bench-quality
+.PHONY: all test ci ci-checks ci-early ci-check-floorplan ci-scan-flush ci-four-state signoff signoff-only \
+	cases cases-check model-test views-check unit bench bench-quality
 
 all: test
 
@@ -38,11 +39,8 @@ bench:
 bench-quality:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(BUILD)/signoff/quality -j 8
 
-# The test command named in the README: every check that runs without a layout,
-# then the flow through placement with its early sign-off and floorplan check
+# Every check that runs without a layout
 test: model-test cases-check views-check unit bench bench-quality
-
-ci: test place early check-floorplan simulation-checks continue-route-check
 
 # Every stage from a clean checkout to the GDS, the ECO included, then the
 # full sign-off and the project's own checks and simulations on its result.
@@ -67,3 +65,29 @@ include tests/simulation.mk
 include flow/views.mk
 include tests/checks.mk
 include tests/reports.mk
+
+# The test command named in the README: make test's checks, the flow through
+# the place stage with the checks of its database, both netlist simulations
+# and the detailed-route continuation trial, as up to CI_JOBS jobs side by
+# side. Every part runs even when another fails. The placement report and the
+# flow's metrics reports check nothing, so CI leaves them to make signoff
+CI_JOBS ?= 8
+
+ci:
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j $(CI_JOBS) FLOW_METRICS=0 ci-checks
+
+ci-checks: test ci-early ci-check-floorplan ci-scan-flush ci-four-state continue-route-check
+
+# The checks of the placed database wait for the place stage, the four-state
+# simulation for synthesis; the cell models are made once for both simulations
+ci-early: place-stage
+	$(MAKE) --no-print-directory early
+
+ci-check-floorplan: place-stage
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-scan-flush: place-stage $(SIM_CELLS)
+	$(MAKE) --no-print-directory scan-flush-checks
+
+ci-four-state: synth $(SIM_CELLS)
+	$(MAKE) --no-print-directory four-state-checks

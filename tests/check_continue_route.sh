@@ -11,7 +11,7 @@ work=$(realpath "$1")
 config=$(realpath tests/cases/continue_route/config.mk)
 results=$work/results/asap7/gcd/base
 logs=$work/logs/asap7/gcd/base
-orfs=(make --no-print-directory --file="${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$work" NUM_CORES=2)
+orfs=(make --no-print-directory -j1 --file="${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$work" NUM_CORES=2)
 fail() { echo "FAIL  continue-route trial: $*"; exit 1; }
 
 rm -rf "$work"

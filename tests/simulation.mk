@@ -11,7 +11,7 @@ VVP ?= vvp
 OPENROAD ?= openroad
 PYTHON ?= python3
 
-.PHONY: scan-flush four-state simulation-checks
+.PHONY: scan-flush four-state simulation-checks scan-flush-checks four-state-checks
 
 $(SIM_CELLS): tests/scan_flush/cell_models.py
 	mkdir -p $(dir $@)
@@ -65,8 +65,12 @@ four-state: $(SIM_CELLS)
 	if [ $$simulated -ne 0 ] || ! grep -qx "four_state: PASS" $(FOUR_STATE_WORK)/sim.log; then \
 	  echo "four_state: FAIL"; exit 1; fi
 
-# Both simulations shown to fail on broken copies of the netlists that pass,
-# and when they cannot run
-simulation-checks: scan-flush four-state
-	SCAN_FLUSH_GOOD=$(SCAN_FLUSH_WORK) FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) \
-	  $(PYTHON) -m pytest -q -p no:cacheprovider tests/scan_flush tests/four_state
+# Each simulation, then its tests: shown to fail on broken copies of the
+# netlist that passes, and when it cannot run
+simulation-checks: scan-flush-checks four-state-checks
+
+scan-flush-checks: scan-flush
+	SCAN_FLUSH_GOOD=$(SCAN_FLUSH_WORK) $(PYTHON) -m pytest -q -p no:cacheprovider tests/scan_flush
+
+four-state-checks: four-state
+	FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) $(PYTHON) -m pytest -q -p no:cacheprovider tests/four_state
