@@ -230,11 +230,13 @@ dirty mark of an issued write removed (``tag_dirty_q[issued_slot_q]`` set to
 Netlist simulations of our own
 ==============================
 
-Two simulations in Icarus cover what sign-off does not, on netlists written
-by the flow. Both run in CI after placement (``make simulation-checks``),
-and their own tests show each failing on a broken netlist and when it cannot
-run. They use the kit's cell models, with 10 ps on flop outputs so that
-gated and ungated flops do not race in a zero-delay simulation.
+Two simulations in Icarus cover what sign-off does not, on netlists written by
+the flow. In CI the scan flush runs after placement and the four-state
+simulation after synthesis (``make scan-flush-checks``, ``make
+four-state-checks``; ``make simulation-checks`` runs both), and their own
+tests show each failing on a broken netlist and when it cannot run. They use
+the kit's cell models, with 10 ps on flop outputs so that gated and ungated
+flops do not race in a zero-delay simulation.
 
 * ``make scan-flush`` writes the netlist from a database, traces the 16
   chains from ``scan_in[n]`` to ``scan_out[n]`` (polarity counted from the
@@ -464,6 +466,10 @@ sensor-view check, ``signoff run signoff/douai_rop.toml --only
 lock,design,bench``, coverage and mutants, the flow through placement,
 ``signoff run signoff/douai_rop.toml --early`` on the placed design, the
 placed-design check and the blend ring check, and the scan flush and
-four-state simulations with their own tests. ``make signoff`` runs the whole
-flow to the ECO's GDS, the full sign-off, the checks above, the scan flush
-on the final database and the hand-off views, and runs outside CI.
+four-state simulations with their own tests, and also the tile cache unit
+bench and the detailed-route continuation trial. The parts run side by side,
+each after the parts that it reads from. CI leaves out the placement report
+and the flow stages' metrics reports, which check nothing. ``make signoff``
+runs the whole flow to the ECO's GDS with those reports, the full sign-off,
+the checks above, the scan flush on the final database and the hand-off
+views, and runs outside CI.
