@@ -761,6 +761,22 @@ net of the leaf buffer nearest to it. The offset is then measured on
 placement parasitics at both corners; a macro outside the window moves its
 feed one tree level earlier (late) or later (early), and a move that lands
 farther from the window's centre than the feed before it is taken back.
+A feed is searched at most three levels above the nearest leaf, because the
+driver's input wire then hangs on the register tree: fed from the root's
+first levels without a tap, up to 100 um of that wire slowed the registers
+below them.
+
+A macro still late after that search gets a tap: a ``BUFx4`` placed beside
+the buffer that drives a net higher up the tree, whose output wire runs to
+the macro's driver. The tree's net then sees one input pin of 0.53 fF and
+no wire. The tap starts one level above the macro's feed and moves up one
+level a round, to the root and into the trunk if needed, until the offset
+enters the window or passes its early end, and the macro keeps the feed
+nearest the window's centre, with or without the tap. A ``BUFx12f`` tap
+(2.26 fF) was tried first: eight of them on the root net and its first
+level moved the registers' skew from 109.6 to 152.4 ps at SS on placement
+parasitics.
+
 The project's clock report (``tests/check_clocks.tcl``) measures the same
 offsets on the final database with sign-off's extraction.
 
@@ -770,9 +786,14 @@ offsets lay from -20.6 to +24.6 ps at SS and -4.9 to +40.2 ps at FF; with
 both rows upright (trial ``tenth_trial``, the current floorplan) from -13.9
 to +106.2 ps at SS and -0.2 to +98.7 ps at FF, the pointer macros and
 ``u_sram_dep[2]`` at the late end: their pins lie 34 um up the channels,
-and three tree levels above the nearest leaf do not make up that wire. The
-north row's clock is open: a tap near the root with repeaters of its own
-to the channels' mouths is the next step, not yet tried.
+and three tree levels above the nearest leaf do not make up that wire.
+With the taps (trial ``eleventh_trial``, same placement), eight macros
+tapped from the root net or the trunk's delay buffers, the offsets lay from
+-20.0 to +10.7 ps at SS, and the step's own measure put every macro inside
+the window at FF too (+2.8 to +19.7 ps). The registers' skew at SS fell
+from 109.6 to 90.7 ps and their latest arrival from 504.1 to 485.1 ps:
+the drivers' long input wires on the north leaf nets had made those
+registers late.
 
 Until the repair at divergence points after global route, the nets at the
 macros' inputs are kept from the flow's own repairs (``dont_touch`` from the

@@ -34,6 +34,11 @@
 set ::sram_offset_min_ps -30.0
 set ::sram_offset_max_ps 20.0
 set ::sram_clock_cell BUFx12f_ASAP7_75t_L
+# The tap's input cap is what the tree's upper nets see: a BUFx12f tap
+# (2.26 fF) on the root net and its first level, eight of them, made the
+# registers' skew 152 ps against 110 ps (placement parasitics, commit
+# b3f1fe6's tree); BUFx4 has 0.53 fF
+set ::sram_tap_cell BUFx4_ASAP7_75t_L
 
 namespace eval sram_clock {
   # Register clock pins in the fan-in of a macro's non-clock inputs
@@ -122,6 +127,17 @@ namespace eval sram_clock {
     return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] {expr {abs($offset - $centre)}}]]
   }
 
+  # A tap goes next to the buffer that drives its feed net
+  proc place_tap {tap net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "sram_clock: net [$net getName] has no driver for a tap"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+  }
+
   proc feed_from {buffer net} {
     set input [$buffer findITerm A]
     $input disconnect
@@ -149,6 +165,11 @@ namespace eval sram_clock {
   proc parent_net {net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
+      return NULL
+    }
+    # Up through buffers only: a clock gate ends the way, and an inverter
+    # would turn the edge
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       return NULL
     }
     set input [[$driver getInst] findITerm A]
@@ -306,6 +327,8 @@ proc sram_clock_balance {block drivers clock} {
     puts "sram_clock: round $round moved the feed of $moved macros, [dict size $settled] settled"
   }
 
+  set drivers [sram_clock_tap $block $drivers $launch_means $clock]
+
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set outside 0
@@ -328,4 +351,109 @@ proc sram_clock_balance {block drivers clock} {
       [expr {$inside ? "" : " OUTSIDE the window"}]]
   }
   return $outside
+}
+
+# Macros still late after the level search: their driver is fed through a
+# tap buffer of its own, placed at the driver of a net further up the tree.
+# A feed from those levels without a tap hung up to 100 um of wire on the
+# register tree (see sram_clock::earlier_net); the tap's input adds one pin
+# to that net and nothing else. The tap starts one level above the macro's
+# feed and moves up one level a round until the offset enters the window or
+# passes its early end; the macro then keeps the feed tried nearest the
+# window's centre, with or without the tap. Returns the drivers with the
+# feeds chosen.
+proc sram_clock_tap {block drivers launch_means clock} {
+  set centre [expr {($::sram_offset_min_ps + $::sram_offset_max_ps) / 2.0}]
+  set master [[ord::get_db] findMaster $::sram_tap_cell]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Per late macro: {tap tap_net untapped_feed tried settled}
+  set taps [dict create]
+  set index 0
+  dict for {inst_name entry} $drivers {
+    lassign $entry buffer clock_net feeds leaf_name
+    lassign [dict get $launch_means $inst_name] count mean
+    set offsets [sram_clock::offsets $inst_name $mean $clock]
+    if {[tcl::mathfunc::max {*}[dict values $offsets]] <= $::sram_offset_max_ps} {
+      continue
+    }
+    set feed [lindex $feeds end]
+    set first [sram_clock::parent_net $feed]
+    if {$first eq "NULL"} {
+      continue
+    }
+    set tap [odb::dbInst_create $block $master clock_sram_tap_$index]
+    set tap_net [odb::dbNet_create $block clock_sram_tap_net_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    sram_clock::feed_from $buffer $tap_net
+    sram_clock::place_tap $tap $first
+    [$tap findITerm A] connect $first
+    $tap setPlacementStatus PLACED
+    assign_ndr -ndr clock_trunk -net [$tap_net getName]
+    set untapped [list $feed [sram_clock::window_error $offsets $centre]]
+    dict set taps $inst_name [list $tap $tap_net $untapped [list] 0]
+    incr index
+  }
+  puts "sram_clock: [dict size $taps] macros late after the level search get a tap"
+
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set open 0
+    dict for {inst_name state} $taps {
+      lassign $state tap tap_net untapped tried settled
+      if {$settled} {
+        continue
+      }
+      lassign [dict get $launch_means $inst_name] count mean
+      set offsets [sram_clock::offsets $inst_name $mean $clock]
+      set feed [[$tap findITerm A] getNet]
+      lappend tried [list $feed [sram_clock::window_error $offsets $centre]]
+      puts [format "sram_clock: tap round %d %s on %s: %s" $round $inst_name [$feed getName] \
+        [join [lmap {corner offset} $offsets {format "%+.1f ps %s" $offset $corner}] ", "]]
+      set late [tcl::mathfunc::max {*}[dict values $offsets]]
+      set early [tcl::mathfunc::min {*}[dict values $offsets]]
+      set next NULL
+      if {$late > $::sram_offset_max_ps && $early >= $::sram_offset_min_ps} {
+        set next [sram_clock::parent_net $feed]
+      }
+      if {$next eq "NULL" || $round == 8} {
+        set settled 1
+      } else {
+        [$tap findITerm A] disconnect
+        sram_clock::place_tap $tap $next
+        [$tap findITerm A] connect $next
+        incr open
+      }
+      dict set taps $inst_name [list $tap $tap_net $untapped $tried $settled]
+    }
+    puts "sram_clock: tap round $round moved $open taps"
+    if {$open == 0} {
+      break
+    }
+  }
+
+  # Each macro keeps the feed nearest the window's centre
+  dict for {inst_name state} $taps {
+    lassign $state tap tap_net untapped tried settled
+    lassign [dict get $drivers $inst_name] buffer clock_net feeds leaf_name
+    set best [lindex [lsort -real -index 1 $tried] 0]
+    if {[llength $tried] == 0 || [lindex $untapped 1] <= [lindex $best 1]} {
+      sram_clock::feed_from $buffer [lindex $untapped 0]
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $tap_net
+      puts "sram_clock: $inst_name keeps its feed without a tap"
+      continue
+    }
+    set feed [lindex $best 0]
+    [$tap findITerm A] disconnect
+    sram_clock::place_tap $tap $feed
+    [$tap findITerm A] connect $feed
+    lappend feeds $tap_net
+    dict set drivers $inst_name [list $buffer $clock_net $feeds $leaf_name]
+    puts "sram_clock: $inst_name tapped from [$feed getName]"
+  }
+  return $drivers
 }
