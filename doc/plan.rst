@@ -791,9 +791,9 @@ With the taps (trial ``eleventh_trial``, same placement), eight macros
 tapped from the root net or the trunk's delay buffers, the offsets lay from
 -20.0 to +10.7 ps at SS, and the step's own measure put every macro inside
 the window at FF too (+2.8 to +19.7 ps). The registers' skew at SS fell
-from 109.6 to 90.7 ps and their latest arrival from 504.1 to 485.1 ps:
-the drivers' long input wires on the north leaf nets had made those
-registers late.
+from 109.6 to 90.7 ps and their latest arrival from 504.1 to 485.1 ps.
+The tree was the same in both, so we read this as the drivers' input wires
+leaving the north leaf nets; the two effects were not measured apart.
 
 Until the repair at divergence points after global route, the nets at the
 macros' inputs are kept from the flow's own repairs (``dont_touch`` from the
