@@ -40,7 +40,7 @@ bench-quality:
 	$(SIGNOFF) run $(CONFIG) --only coverage,mutants --out $(BUILD)/signoff/quality -j 8
 
 # Every check that runs without a layout
-test: model-test cases-check views-check unit bench bench-quality
+test: model-test cases-check views-check checks-test unit bench bench-quality
 
 # Every stage from a clean checkout to the GDS, the ECO included, then the
 # full sign-off and the project's own checks and simulations on its result.

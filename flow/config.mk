@@ -58,6 +58,7 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/blend_ring.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/blend_ring_release.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_post.tcl
 # No placement padding. Run fourth_full_pass placed with one site either side
 # of every cell (PLACE_DENSITY 0.60), since 11,031 of third_full_pass's
 # 38,872 first-iteration violations were M2 end-of-line keep-outs between

@@ -173,12 +173,13 @@ resume-final:
 early:
 	signoff run signoff/douai_rop.toml --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-# Both checks report even when the first fails
+# Every check reports even when one before it fails
 check-floorplan:
 	status=0; \
 	openroad -no_splash -python -exit tests/check_floorplan.py $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/3_place.odb flow/config.mk \
 	  || status=$$?; \
 	openroad -no_splash -python -exit tests/check_blend_ring.py $(FLOW_RESULTS)/3_place.odb || status=$$?; \
+	openroad -no_splash -python -exit tests/check_supplies.py $(FLOW_RESULTS)/3_place.odb || status=$$?; \
 	exit $$status
 
 # Placement picture, cells coloured by unit

@@ -27,12 +27,12 @@ CHECKS_CLOCK_REPORT = set -o pipefail; mkdir -p $(CHECKS_OUT); \
 
 CHECKS_TESTS := tests/test_check_utilization.py tests/test_check_slvt.py tests/test_check_reserved_tracks.py \
 	tests/test_check_sensor_keepout.py tests/test_check_sensor_ir.py tests/test_check_clocks.py \
-	tests/test_check_blend_ring.py tests/test_eco_vt.py
+	tests/test_check_blend_ring.py tests/test_eco_vt.py tests/test_check_supplies.py
 
 .PHONY: checks checks-utilization checks-slvt checks-reserved-tracks checks-keepout checks-blend-ring \
-	checks-sensor-ir checks-clocks-ss checks-clocks-ff checks-test
+	checks-sensor-ir checks-clocks-ss checks-clocks-ff checks-test checks-supplies
 
-checks: checks-utilization checks-slvt checks-reserved-tracks checks-keepout checks-blend-ring \
+checks: checks-utilization checks-slvt checks-reserved-tracks checks-keepout checks-blend-ring checks-supplies \
 	checks-sensor-ir checks-clocks-ss checks-clocks-ff
 
 checks-utilization:
@@ -49,6 +49,9 @@ checks-keepout:
 
 checks-blend-ring:
 	$(CHECKS_OPENROAD_PYTHON) tests/check_blend_ring.py $(CHECKS_ODB) 2>&1 | tee $(CHECKS_OUT)/blend_ring.log
+
+checks-supplies:
+	$(CHECKS_OPENROAD_PYTHON) tests/check_supplies.py $(CHECKS_ODB) 2>&1 | tee $(CHECKS_OUT)/supplies.log
 
 checks-sensor-ir:
 	set -o pipefail; mkdir -p $(CHECKS_OUT); \

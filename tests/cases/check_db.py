@@ -64,6 +64,9 @@ VARIANTS = {
     "blend_south": "16 blend lanes, all south of the keep-out and within 16 um of it",
     "blend_fifteen": "blend_ring without lane (0, 3, 3)",
     "blend_unplaced": "blend_ring with one lane register unplaced",
+    "supplies": "every supply pin on VDD or VSS",
+    "supply_open": "supplies with the VSS pin of logic_3 open",
+    "supply_swapped": "supplies with the VDD pin of logic_4 on VSS",
 }
 
 
@@ -298,6 +301,21 @@ def blend_lanes(block, db, variant):
                 inst.setPlacementStatus("UNPLACED")
 
 
+def supplies(block, variant):
+    nets = {"POWER": block.findNet("VDD"), "GROUND": block.findNet("VSS")}
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in nets:
+                continue
+            if variant == "supply_open" and inst.getName() == "logic_3" and kind == "GROUND":
+                continue
+            if variant == "supply_swapped" and inst.getName() == "logic_4" and kind == "POWER":
+                iterm.connect(nets["GROUND"])
+                continue
+            iterm.connect(nets[kind])
+
+
 def build(variant, path):
     if variant not in VARIANTS:
         raise ValueError(f"unknown variant {variant}; one of {', '.join(VARIANTS)}")
@@ -324,6 +342,8 @@ def build(variant, path):
         clocks(block, db, variant)
     if variant.startswith("blend_"):
         blend_lanes(block, db, variant)
+    if variant.startswith("supp"):
+        supplies(block, variant)
     odb.write_db(db, path)
     print(f"check_db: {variant} ({VARIANTS[variant]}) written to {path}")
 
