@@ -107,7 +107,7 @@ they had loaded; the two effects were not measured apart.
 Port registers: a second trial
 ==============================
 
-On the same placement, the flow of commit 9e55bd6 with one more step
+On the same placement, the clock tree stage of commit 3b0784d with one more step
 (not committed): late port registers still over 30 ps after the moves were
 split off their leaf nets onto a ``BUFx4`` of their own at their centre,
 fed from the net that feeds their leaf buffer, and a split that left its
