@@ -822,6 +822,15 @@ routed globally before the next round times them. On the saved global
 route of run ``sixth_full_pass`` (commit 95f0155) it took six rounds and
 436 cells: hold at FF +12.0 ps, setup +8.3 ps, both TNS 0.
 
+The SRAM input nets are kept from the flow's repairs until this step, so
+the global route's own ``repair_design`` passes them by. On run
+``ninth_full_pass`` the step's database held 223 pins over 256 ps of slew
+at SS (the 320 ps limit less the flow's 20% margin), among them the write
+masks of the north macros (a ``BUFx24`` driving 20 pins 34 um up a channel,
+334 ps) and a write-data net of 119.6 um (394 ps). The step therefore runs
+``repair_design`` once the nets are released and before the hold repair
+(commit b699386, not yet run in a full flow).
+
 Detailed route in parts
 -----------------------
 
