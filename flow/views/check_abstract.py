@@ -1,20 +1,44 @@
-"""Holds the block's LEF abstract to its database and to the chip's reserved M7 tracks.
+"""Holds the block's LEF abstract to the plan and to its routed database.
 
 usage: openroad -no_splash -python -exit flow/views/check_abstract.py BLOCK.odb ABSTRACT.lef
 """
-import math
 import os
+import re
 import sys
 import traceback
 
+import klayout.db as kdb
 import odb
 
+# Outline fixed at RTL freeze (the plan, section Outline)
+OUTLINE_UM = (139.200, 278.400)
+
+# Chip's reserved M7 tracks on the kit's M7 grid (the plan, section Reserved M7 tracks)
 RESERVED_LAYER = "M7"
-RESERVED_FIRST_UM = 0.016
+KIT_FIRST_UM = 0.016
+KIT_PITCH_UM = 0.064
 RESERVED_STEP_UM = 0.192
+
+# Layers obstructed over the whole outline but for pin clearances
+COVERED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M8")
 SUPPLY_PIN_LAYER = "M9"
+
+# Sensor at the centre with no cell within 3 um and no signal below M6 (the plan, section Sensor)
 SENSOR = "therm_sensor"
 KEEPOUT_UM = 3.0
+KEEPOUT_SIZE_UM = (20.0, 24.0)
+KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5")
+
+# Pin edges (the plan, section Pins)
+EDGES = [
+    (r"frag_(valid|ready|data\[\d+\])", "west"),
+    (r"l2_\w+(\[\d+\])?", "east"),
+    (r"s_axi_\w+(\[\d+\])?", "south"),
+    (r"therm_alarm", "south"),
+    (r"(test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])", "south"),
+    (r"clk_(core|axi|sens)", "south"),
+    (r"rst_(core|axi|sens)_n", "south"),
+]
 
 
 class Report:
@@ -30,21 +54,16 @@ def rect(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def microns(values, um):
+    return ", ".join(f"{value * um:.3f}" for value in values)
 
 
-def covered(area, rects):
-    """Whether the rectangles together cover the area."""
-    parts = [(max(r[0], area[0]), max(r[1], area[1]), min(r[2], area[2]), min(r[3], area[3]))
-             for r in rects if overlaps(r, area)]
-    xs = sorted({area[0], area[2]} | {x for part in parts for x in (part[0], part[2])})
-    ys = sorted({area[1], area[3]} | {y for part in parts for y in (part[1], part[3])})
-    for x0, x1 in zip(xs, xs[1:]):
-        for y0, y1 in zip(ys, ys[1:]):
-            if not any(p[0] <= x0 and x1 <= p[2] and p[1] <= y0 and y1 <= p[3] for p in parts):
-                return False
-    return True
+def region(rects):
+    shapes = kdb.Region()
+    for box in rects:
+        shapes.insert(kdb.Box(*box))
+    shapes.merge()
+    return shapes
 
 
 def read(odb_path, lef_path):
@@ -56,6 +75,11 @@ def read(odb_path, lef_path):
     if db.getChip() is None or db.getChip().getBlock() is None:
         raise RuntimeError(f"{odb_path} holds no block")
     block = db.getChip().getBlock()
+    # The LEF reader ends the process on a file that it cannot parse, so a cut file is caught here
+    with open(lef_path) as text:
+        words = text.read().split()
+    if words[-2:] != ["END", "LIBRARY"] or words.count("MACRO") != 1:
+        raise RuntimeError(f"{lef_path} is no complete LEF of one macro")
     lib = odb.read_lef(db, lef_path)
     if lib is None:
         raise RuntimeError(f"{lef_path} could not be read")
@@ -80,22 +104,29 @@ def master_shapes(master):
 def check_outline(report, block, master, obstructions, pins, um):
     die = rect(block.getDieArea())
     size = (master.getWidth(), master.getHeight())
-    report.check(size == (die[2] - die[0], die[3] - die[1]), "size equals the database's die",
-                 f"{size[0] * um:.3f} x {size[1] * um:.3f} um against {(die[2] - die[0]) * um:.3f} x "
-                 f"{(die[3] - die[1]) * um:.3f} um")
-    report.check(die[:2] == (0, 0), "die origin at (0, 0), the macro's origin", f"({die[0] * um:.3f}, {die[1] * um:.3f}) um")
+    fixed = tuple(round(value / um) for value in OUTLINE_UM)
+    report.check(size == fixed, f"size exactly {OUTLINE_UM[0]:.3f} x {OUTLINE_UM[1]:.3f} um",
+                 f"{size[0] * um:.3f} x {size[1] * um:.3f} um")
+    report.check(die == (0, 0) + fixed, "database die (0, 0) to the fixed outline", f"({microns(die, um)}) um")
     outline = (0, 0) + size
-    outside = [f"{layer} obstruction to ({', '.join(f'{v * um:.3f}' for v in box)})"
+    outside = [f"{layer} obstruction to ({microns(box, um)})"
                for layer, boxes in obstructions.items() for box in boxes
                if box[0] < 0 or box[1] < 0 or box[2] > outline[2] or box[3] > outline[3]]
-    outside += [f"pin {name} on {layer} to ({', '.join(f'{v * um:.3f}' for v in box)})"
+    outside += [f"pin {name} on {layer} to ({microns(box, um)})"
                 for name, shapes in pins.items() for layer, box in shapes
                 if box[0] < 0 or box[1] < 0 or box[2] > outline[2] or box[3] > outline[3]]
     report.check(not outside, "every obstruction and pin inside the outline",
                  f"{len(outside)} outside, e.g. {'; '.join(outside[:4])}" if outside else "")
 
 
-def check_pins(report, block, master, pins):
+def edge_of(name):
+    for pattern, edge in EDGES:
+        if re.fullmatch(pattern, name):
+            return edge
+    return None
+
+
+def check_pins(report, block, master, pins, um):
     ports = {bterm.getName(): bterm for bterm in block.getBTerms()}
     mterms = {mterm.getName(): mterm for mterm in master.getMTerms()}
     missing = sorted(set(ports) - set(mterms))
@@ -112,38 +143,126 @@ def check_pins(report, block, master, pins):
         if placed != sorted(pins[name]):
             moved.append(name)
     report.check(not moved, "pin shapes as placed in the database", ", ".join(moved[:5]))
-    supply = sorted({layer for name, bterm in ports.items() if bterm.getSigType() in ("POWER", "GROUND")
+    supply = sorted({layer for name, mterm in mterms.items() if mterm.getSigType() in ("POWER", "GROUND")
                      for layer, _ in pins.get(name, [])})
     report.check(supply == [SUPPLY_PIN_LAYER], f"supply pins on {SUPPLY_PIN_LAYER} alone", " ".join(supply))
 
+    # Each signal pin reaches its edge of the outline
+    width, height = master.getWidth(), master.getHeight()
+    reaches = {"west": lambda box: box[0] == 0, "east": lambda box: box[2] == width, "south": lambda box: box[1] == 0}
+    counts = {"west": 0, "east": 0, "south": 0}
+    strays = []
+    for name, mterm in sorted(mterms.items()):
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        edge = edge_of(name)
+        if edge is None:
+            strays.append(f"{name} belongs to no edge")
+        elif not pins[name] or not all(reaches[edge](box) for _, box in pins[name]):
+            strays.append(f"{name} not on the {edge} edge")
+        else:
+            counts[edge] += 1
+    report.check(not strays, f"signal pins on their edges: {counts['west']} west, {counts['east']} east, "
+                 f"{counts['south']} south", f"{len(strays)} astray, e.g. {'; '.join(strays[:4])}" if strays else "")
 
-def check_reserved_tracks(report, db, block, obstructions, pins, um):
-    layer = db.getTech().findLayer(RESERVED_LAYER)
-    first = round(RESERVED_FIRST_UM / um)
-    step = round(RESERVED_STEP_UM / um)
-    width = block.getDieArea().dx()
-    tracks = list(range(first, width, step))
-    wire = layer.getWidth() // 2
 
-    # A minimum-width wire on a reserved track must keep the spacing that each
-    # shape's width asks for, since the kit's LEF sets USEMINSPACING OBS OFF
-    shapes = [("obstruction", box) for box in obstructions.get(RESERVED_LAYER, [])]
-    shapes += [(f"pin {name}", box) for name, boxes in pins.items() for on, box in boxes if on == RESERVED_LAYER]
-    blocking = []
-    for what, box in shapes:
-        reach = wire + layer.getSpacing(min(box[2] - box[0], box[3] - box[1]), box[3] - box[1])
-        low = math.ceil((box[0] - reach - first) / step)
-        for k in range(max(low, 0), len(tracks)):
-            x = tracks[k]
-            if x - reach >= box[2]:
+def check_covered(report, db, master, obstructions, pins, um):
+    """Each covered layer is obstructed over the outline, open only within a pin's clearance, and no
+    obstruction lies on a pin of its layer."""
+    outline = kdb.Region(kdb.Box(0, 0, master.getWidth(), master.getHeight()))
+    tech = db.getTech()
+    for layer_name in COVERED_LAYERS:
+        layer = tech.findLayer(layer_name)
+        if layer is None:
+            report.check(False, f"{layer_name} obstructed", "no such layer in the technology")
+            continue
+        blocked = region(obstructions.get(layer_name, []))
+        pin_rects = [box for shapes in pins.values() for on, box in shapes if on == layer_name]
+        # An obstruction is wide, so the chip's wire on a pin keeps the spacing that a wide shape asks for
+        clearance = max(layer.getSpacing(), layer.getSpacing(master.getWidth(), master.getHeight()))
+        near_pins = region([(box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance)
+                            for box in pin_rects])
+        opening = outline - blocked - near_pins
+        on_pins = blocked & region(pin_rects)
+        detail = []
+        if not opening.is_empty():
+            box = opening.bbox()
+            detail.append(f"{opening.count()} openings away from pins, within ({microns((box.left, box.bottom, box.right, box.top), um)})")
+        if not on_pins.is_empty():
+            detail.append(f"{on_pins.count()} obstructions over pins")
+        report.check(not detail, f"{layer_name} obstructed over the outline, open only within "
+                     f"{clearance * um:.3f} um of its {len(pin_rects)} pin shapes", "; ".join(detail))
+
+
+def m7_tracks(block, um):
+    """The kit's M7 track centres across the die, and those that the database's routing grid leaves out."""
+    die = block.getDieArea()
+    first = die.xMin() + round(KIT_FIRST_UM / um)
+    kit = set(range(first, die.xMax(), round(KIT_PITCH_UM / um)))
+    layer = block.getTech().findLayer(RESERVED_LAYER)
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        raise RuntimeError(f"the database has no {RESERVED_LAYER} track grid")
+    routed = set(grid.getGridX())
+    return kit, routed
+
+
+def track_cover(layer, kit, shapes, height):
+    """Kit tracks that a minimum-width wire can take over the full height, and those that it can take
+    nowhere. A shape blocks a track where the wire would come within the spacing that the shape's
+    width asks for, since the kit's LEF sets USEMINSPACING OBS OFF."""
+    half = layer.getWidth() // 2
+    ordered = sorted(kit)
+    pitch = min(b - a for a, b in zip(ordered, ordered[1:]))
+    first = ordered[0]
+    spans = {}
+    for box in shapes:
+        reach = half + layer.getSpacing(max(layer.getWidth(), min(box[2] - box[0], box[3] - box[1])),
+                                        min(height, box[3] - box[1]))
+        low = first + max(0, (box[0] - reach - first) // pitch) * pitch
+        for x in range(low, box[2] + reach + 1, pitch):
+            if box[0] - reach < x < box[2] + reach and x in kit:
+                spans.setdefault(x, []).append((box[1], box[3]))
+    free = kit - set(spans)
+    blocked = set()
+    for x, pieces in spans.items():
+        reached = 0
+        for low, high in sorted(pieces):
+            if low > reached:
                 break
-            if box[0] - reach < x < box[2] + reach:
-                blocking.append(f"{what} at x {box[0] * um:.3f}-{box[2] * um:.3f} on track {k} (x {x * um:.3f})")
-    report.check(not blocking, f"{len(tracks)} reserved {RESERVED_LAYER} tracks (x = {RESERVED_FIRST_UM} + "
-                 f"{RESERVED_STEP_UM} k um) free of obstructions and pins, with spacing to a wire on them",
-                 f"{len(blocking)} in the way, e.g. {'; '.join(blocking[:4])}" if blocking else "")
-    report.check(bool(obstructions.get(RESERVED_LAYER)), f"{RESERVED_LAYER} obstructed between the reserved tracks",
-                 f"{len(obstructions.get(RESERVED_LAYER, []))} obstructions")
+            reached = max(reached, high)
+        if reached >= height:
+            blocked.add(x)
+    return free, blocked
+
+
+def check_reserved_tracks(report, db, block, master, obstructions, pins, um):
+    layer = db.getTech().findLayer(RESERVED_LAYER)
+    kit, routed = m7_tracks(block, um)
+    reserved_db = kit - routed
+    off_grid = sorted(routed - kit)
+    planned = set(range(min(kit), block.getDieArea().xMax(), round(RESERVED_STEP_UM / um)))
+    report.check(not off_grid and reserved_db == planned,
+                 f"database's {RESERVED_LAYER} routing grid leaves out exactly the {len(planned)} tracks "
+                 f"x = {KIT_FIRST_UM} + {RESERVED_STEP_UM} k um, one in three",
+                 "" if not off_grid and reserved_db == planned else
+                 f"{len(off_grid)} grid lines off the kit's grid, {len(reserved_db - planned)} other tracks left out, "
+                 f"{len(planned - reserved_db)} reserved tracks in the grid")
+
+    shapes = list(obstructions.get(RESERVED_LAYER, []))
+    shapes += [box for boxes in pins.values() for on, box in boxes if on == RESERVED_LAYER]
+    free, blocked = track_cover(layer, kit, shapes, master.getHeight())
+    blocked_reserved = sorted(reserved_db - free)
+    open_other = sorted(kit - reserved_db - blocked)
+    detail = []
+    if blocked_reserved:
+        detail.append(f"{len(blocked_reserved)} reserved tracks blocked, e.g. x {', '.join(f'{x * um:.3f}' for x in blocked_reserved[:4])}")
+    if open_other:
+        detail.append(f"{len(open_other)} other tracks free over part or all of the height, e.g. x "
+                      f"{', '.join(f'{x * um:.3f}' for x in open_other[:4])}")
+    report.check(not detail, f"free {RESERVED_LAYER} tracks of the abstract: {len(free)} of {len(kit)}, "
+                 f"the database's {len(reserved_db)} reserved ones; the other {len(blocked)} obstructed over the full height",
+                 "; ".join(detail))
 
 
 def check_keepout(report, block, obstructions, um):
@@ -155,32 +274,47 @@ def check_keepout(report, block, obstructions, um):
     margin = round(KEEPOUT_UM / um)
     box = rect(sensor.getBBox())
     keepout = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
-    layers = sorted({box.getTechLayer().getName() for box in sensor.getMaster().getObstructions()})
-    open_layers = [layer for layer in layers if not covered(keepout, obstructions.get(layer, []))]
-    report.check(bool(layers) and not open_layers,
-                 f"sensor keep-out ({', '.join(f'{v * um:.3f}' for v in keepout)}) obstructed on {' '.join(layers)}",
-                 f"open on {' '.join(open_layers)}" if open_layers else "")
+    die = rect(block.getDieArea())
+    size = (keepout[2] - keepout[0], keepout[3] - keepout[1])
+    centred = (keepout[0] + keepout[2] == die[0] + die[2]) and (keepout[1] + keepout[3] == die[1] + die[3])
+    report.check(size == tuple(round(value / um) for value in KEEPOUT_SIZE_UM) and centred,
+                 f"sensor keep-out ({microns(keepout, um)}) um, {KEEPOUT_SIZE_UM[0]:g} x {KEEPOUT_SIZE_UM[1]:g} um "
+                 "at the centre of the outline", f"{size[0] * um:.3f} x {size[1] * um:.3f} um, "
+                 f"{'centred' if centred else 'off centre'}")
+    hard = [rect(blockage.getBBox()) for blockage in block.getBlockages() if not blockage.isSoft()]
+    report.check(keepout in hard, "database's hard placement blockage is the keep-out",
+                 f"{len(hard)} hard blockages, none equal to it" if keepout not in hard else "")
+    layers = sorted({obstruction.getTechLayer().getName() for obstruction in sensor.getMaster().getObstructions()})
+    missing = [layer for layer in KEEPOUT_LAYERS if keepout not in obstructions.get(layer, [])]
+    report.check(layers == list(KEEPOUT_LAYERS) and not missing,
+                 f"keep-out obstructed as one rectangle on {' '.join(KEEPOUT_LAYERS)}, the layers that the sensor obstructs",
+                 f"sensor obstructs {' '.join(layers)}; missing on {' '.join(missing)}"
+                 if missing or layers != list(KEEPOUT_LAYERS) else "")
 
 
 def check_grid(report, block, obstructions, pins, um):
     """Every power grid shape lies under an obstruction or a pin of its own net."""
+    by_layer = {layer: region(boxes) for layer, boxes in obstructions.items()}
     uncovered = []
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
+        grid = {}
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if not box.isVia():
+                    grid.setdefault(box.getTechLayer().getName(), []).append(rect(box))
         own = {}
         for layer, box in pins.get(net.getName(), []):
             own.setdefault(layer, []).append(box)
-        for swire in net.getSWires():
-            for box in swire.getWires():
-                if box.isVia():
-                    continue
-                layer = box.getTechLayer().getName()
-                shape = rect(box)
-                if not covered(shape, obstructions.get(layer, []) + own.get(layer, [])):
-                    uncovered.append(f"{net.getName()} {layer} ({', '.join(f'{v * um:.3f}' for v in shape)})")
+        for layer, boxes in sorted(grid.items()):
+            left = region(boxes) - by_layer.get(layer, kdb.Region()) - region(own.get(layer, []))
+            if not left.is_empty():
+                box = left.bbox()
+                uncovered.append(f"{net.getName()} {layer} {left.count()} pieces within "
+                                 f"({microns((box.left, box.bottom, box.right, box.top), um)})")
     report.check(not uncovered, "every power grid shape under an obstruction or its own pin",
-                 f"{len(uncovered)} open, e.g. {'; '.join(uncovered[:4])}" if uncovered else "")
+                 "; ".join(uncovered[:4]))
 
 
 def main(argv):
@@ -192,8 +326,9 @@ def main(argv):
     obstructions, pins = master_shapes(master)
     report = Report()
     check_outline(report, block, master, obstructions, pins, um)
-    check_pins(report, block, master, pins)
-    check_reserved_tracks(report, db, block, obstructions, pins, um)
+    check_pins(report, block, master, pins, um)
+    check_covered(report, db, master, obstructions, pins, um)
+    check_reserved_tracks(report, db, block, master, obstructions, pins, um)
     check_keepout(report, block, obstructions, um)
     check_grid(report, block, obstructions, pins, um)
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} of the abstract checks failed")
@@ -205,6 +340,7 @@ if __name__ == "__main__":
         status = main(sys.argv)
     except Exception:
         traceback.print_exc()
+        print("FAIL: the abstract check could not run")
         status = 2
     sys.stdout.flush()
     sys.stderr.flush()
