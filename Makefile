@@ -20,10 +20,11 @@ cases:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 
-# Sensor views
+# Sensor views, and the hand-off views' checks seen failing on damaged copies
 views-check:
 	$(PYTHON) tests/check_sensor_views.py
-	$(PYTHON) -m pytest -q tests/test_check_sensor_views.py
+	$(PYTHON) -m pytest -q tests/test_check_sensor_views.py tests/test_check_abstract.py tests/test_check_gds.py \
+	  tests/test_check_netlist.py tests/test_check_reading.py tests/test_check_timing_model.py
 
 # Unit bench of the tile cache units (frag_in, tile_tags, fill_evict,
 # resolve, l2_req) against a reference of tags, tiles and L2, eight runs

@@ -20,6 +20,10 @@ VIEWS_MODEL_MODE ?= func
 # for a database that is not routed yet (no SPEF is then written)
 VIEWS_PARASITICS ?= extracted
 
+# Sign-off's folder for the same database: the timing model's check times the
+# block flat on its netlist, SPEF and Liberty
+VIEWS_SIGNOFF ?= build/signoff/full
+
 VIEWS_BASE := $(VIEWS_DIR)/$(VIEWS_NAME)
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_LOGS := $(VIEWS_DIR)/logs
@@ -34,13 +38,26 @@ VIEWS_ENV = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) 
   VIEWS_LIBRARIES=$(abspath $(VIEWS_WORK)/libraries.tcl) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
   VIEWS_ROOT=$(CURDIR)
 VIEWS_OPENROAD = openroad -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_STA = sta -no_splash -threads $(VIEWS_THREADS) -exit
+VIEWS_SENSOR_FILES := $(addprefix $(VIEWS_DIR)/therm_sensor/,therm_sensor.lef therm_sensor_ss.lib \
+  therm_sensor_tt.lib therm_sensor_ff.lib)
 
-.PHONY: views views-gds views-netlist views-spef views-sdc views-lib views-lef
+# Each view's own check; make views runs them all after building and fails if any fails
+VIEWS_CHECKS := views-check-abstract views-check-gds views-check-netlist \
+  $(if $(filter extracted,$(VIEWS_PARASITICS)),$(addprefix views-check-spef-,$(VIEWS_CORNERS))) \
+  $(addprefix views-check-sdc-,$(VIEWS_MODES)) $(addprefix views-check-model-,$(VIEWS_CORNERS)) \
+  views-check-sensor
+
+.PHONY: views views-gds views-netlist views-spef views-sdc views-lib views-lef views-sensor $(VIEWS_CHECKS)
+
+# The flat timing sessions run beside the others under make -j
+VIEWS_FLAT := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/flat.$(corner).tsv)
 
 views: views-gds views-netlist $(if $(filter extracted,$(VIEWS_PARASITICS)),views-spef) \
-  views-sdc views-lib views-lef
-	openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_abstract.py $(VIEWS_ODB) $(VIEWS_BASE).lef \
-	  2>&1 | tee $(VIEWS_LOGS)/check_abstract.log; exit $${PIPESTATUS[0]}
+  views-sdc views-lib views-lef views-sensor $(VIEWS_FLAT)
+	@status=0; for check in $(VIEWS_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "views: $$check failed"; }; done; \
+	  exit $$status
 
 views-gds: $(VIEWS_BASE).gds
 views-netlist: $(VIEWS_BASE).v
@@ -48,6 +65,7 @@ views-spef: $(VIEWS_SPEF)
 views-sdc: $(VIEWS_SDC)
 views-lib: $(VIEWS_LIB)
 views-lef: $(VIEWS_BASE).lef
+views-sensor: $(VIEWS_SENSOR_FILES)
 
 # Liberty and RC settings as the flow's configuration gives them
 $(VIEWS_WORK)/libraries.tcl: flow/config.mk flow/views.mk
@@ -96,3 +114,55 @@ $(VIEWS_BASE).lef: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_abstract.tcl $(VIEWS_SCRI
 	  exit $${PIPESTATUS[0]}
 	python3 $(VIEWS_SCRIPTS)/abstract_lef.py $(VIEWS_WORK)/$(VIEWS_NAME).raw.lef \
 	  $(VIEWS_WORK)/$(VIEWS_NAME).layout.txt $@
+
+# The sensor's views for the analog team, as committed
+$(VIEWS_DIR)/therm_sensor/%: macros/therm_sensor/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# Checks
+VIEWS_CHECK_LOG = 2>&1 | tee $(VIEWS_LOGS)/$@.log; exit $${PIPESTATUS[0]}
+VIEWS_CHECK_START = mkdir -p $(VIEWS_LOGS);
+
+views-check-abstract: $(VIEWS_BASE).lef
+	$(VIEWS_CHECK_START) openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_abstract.py $(VIEWS_ODB) $< $(VIEWS_CHECK_LOG)
+
+views-check-gds: $(VIEWS_BASE).gds
+	$(VIEWS_CHECK_START) openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_gds.py $(VIEWS_ODB) $< $(VIEWS_CHECK_LOG)
+
+views-check-netlist: $(VIEWS_BASE).v
+	$(VIEWS_CHECK_START) openroad -no_splash -python -exit $(VIEWS_SCRIPTS)/check_netlist.py $(VIEWS_ODB) $(VIEWS_BASE).v $(VIEWS_BASE).pg.v \
+	  $(VIEWS_CHECK_LOG)
+
+# The netlist and each corner's SPEF, and each mode's SDC, as the chip's timer reads them
+$(addprefix views-check-spef-,$(VIEWS_CORNERS)): views-check-spef-%: $(VIEWS_BASE).%.spef $(VIEWS_BASE).v $(VIEWS_WORK)/libraries.tcl
+	$(VIEWS_CHECK_START) VIEWS_LIBRARIES=$(VIEWS_WORK)/libraries.tcl READ_CORNER=$* READ_NETLIST=$(VIEWS_BASE).v READ_SPEF=$< \
+	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/check_reading.tcl $(VIEWS_CHECK_LOG)
+
+$(addprefix views-check-sdc-,$(VIEWS_MODES)): views-check-sdc-%: $(VIEWS_BASE).%.sdc $(VIEWS_BASE).v $(VIEWS_WORK)/libraries.tcl
+	$(VIEWS_CHECK_START) VIEWS_LIBRARIES=$(VIEWS_WORK)/libraries.tcl READ_CORNER=slow READ_NETLIST=$(VIEWS_BASE).v READ_SDC=$< \
+	  $(VIEWS_STA) $(VIEWS_SCRIPTS)/check_reading.tcl $(VIEWS_CHECK_LOG)
+
+# Flat port timing at each corner: on sign-off's netlist, SPEF and Liberty, or
+# on the views' database and placement estimates
+VIEWS_FLAT_SOURCES := $(VIEWS_SCRIPTS)/flat_timing.tcl $(VIEWS_SCRIPTS)/port_timing.tcl constraints/$(VIEWS_MODEL_MODE).sdc \
+  $(wildcard constraints/*.sdc)
+ifeq ($(VIEWS_PARASITICS),extracted)
+$(VIEWS_WORK)/flat.%.tsv: $(VIEWS_FLAT_SOURCES) $(VIEWS_SIGNOFF)/layout/final.v
+	mkdir -p $(@D) $(VIEWS_LOGS)
+	FLAT_SOURCE=signoff FLAT_SIGNOFF=$(abspath $(VIEWS_SIGNOFF)) FLAT_CORNER=$* FLAT_MODE=$(VIEWS_MODEL_MODE) \
+	  FLAT_OUT=$(abspath $@) VIEWS_ROOT=$(CURDIR) $(VIEWS_STA) $(VIEWS_SCRIPTS)/flat_timing.tcl \
+	  2>&1 | tee $(VIEWS_LOGS)/flat_timing_$*.log; exit $${PIPESTATUS[0]}
+else
+$(VIEWS_WORK)/flat.%.tsv: $(VIEWS_FLAT_SOURCES) $(VIEWS_ODB) $(VIEWS_TIMING_INPUTS)
+	mkdir -p $(@D) $(VIEWS_LOGS)
+	$(VIEWS_ENV) FLAT_SOURCE=estimated FLAT_CORNER=$* FLAT_MODE=$(VIEWS_MODEL_MODE) FLAT_OUT=$(abspath $@) \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(VIEWS_LOGS)/flat_timing_$*.log; \
+	  exit $${PIPESTATUS[0]}
+endif
+
+$(addprefix views-check-model-,$(VIEWS_CORNERS)): views-check-model-%: $(VIEWS_BASE).%.lib $(VIEWS_WORK)/flat.%.tsv
+	$(VIEWS_CHECK_START) python3 $(VIEWS_SCRIPTS)/check_timing_model.py $^ $(VIEWS_CHECK_LOG)
+
+views-check-sensor: $(VIEWS_SENSOR_FILES)
+	$(VIEWS_CHECK_START) python3 tests/check_sensor_views.py $(VIEWS_CHECK_LOG)
