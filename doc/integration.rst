@@ -166,33 +166,67 @@ during scan too.
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block into ``build/views/``,
-from the flow's final database and GDS. Each view but the GDS, which is the
-flow's own file, names its generator and database in its first line.
+``make views`` writes the views of the routed block into ``build/views/``
+from the committed files and the routed database, then runs each view's own
+check and fails when any of them fails. ``make signoff`` calls it on the
+ECO's database and GDS, with sign-off's folder of the same run
+(``build/signoff/full``) for the timing model's check. Each view but the GDS
+and the sensor views names its generator and database in its first line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 26 38 36
 
    * - File
      - Content
+     - Check (``flow/views/``)
    * - ``douai_rop.gds``
      - The flow's final GDS. The ``fakeregfile_128x64`` SRAMs and the
-       ``therm_sensor`` are black boxes in it, to be merged at the chip.
+       ``therm_sensor`` are empty cells of those names, to be filled at the
+       chip with their owners' layouts.
+     - ``check_gds.py``: one top cell ``douai_rop``; each SRAM and the
+       sensor a reference to the cell of its LEF macro's name, at the
+       database's place and orientation, once; those cells empty; every
+       shape inside the die.
    * - ``douai_rop.v``
-     - Hand-off netlist: every cell with a signal pin, as the SPEF names
-       them. Taps, fill and decap cells are left out.
+     - Every cell with a signal pin, as the SPEF names them. Taps, fill
+       and decap cells are left out.
+     - ``check_netlist.py``: the database's ports, instances, masters and
+       signal connections; no supply connection.
    * - ``douai_rop.pg.v``
      - Every cell, fill and taps included, with its supply connections, for
        LVS and power analysis.
+     - ``check_netlist.py``: as above, and every supply pin on the
+       database's supply net.
    * - ``douai_rop.CORNER.spef``
      - Parasitics for ``slow``, ``typical`` and ``fast``.
+     - ``check_reading.tcl``: read in OpenSTA on ``douai_rop.v`` linked with
+       the corner's Liberty, without a warning, every driver annotated.
    * - ``douai_rop.MODE.sdc``
      - Constraints for ``func`` and ``shift``, each in one file.
+     - ``check_reading.tcl``: read on ``douai_rop.v`` with every name found,
+       each clock on a port, a ``-max`` and a ``-min`` delay on every other
+       port or, for the resets, a ``set_max_delay`` from it.
    * - ``douai_rop.CORNER.lib``
      - Timing model for ``slow``, ``typical`` and ``fast``.
+     - ``check_timing_model.py``: every setup, hold and clock-to-output arc
+       against flat timing at the same corner (below).
    * - ``douai_rop.lef``
      - Abstract: outline, pins, obstructions.
+     - ``check_abstract.py`` (below).
+   * - ``therm_sensor/``
+     - The sensor's LEF and its slow, typical and fast Liberty, as committed
+       in ``macros/therm_sensor/``, for the analog team.
+     - ``tests/check_sensor_views.py``: the LEF, the Liberty, the model and
+       the RTL stub agree, with the sensor's figures.
+
+Each check is seen to fail on damaged copies in ``tests/test_check_*.py``
+(``make views-check``, part of the test command), on small cases that need
+no layout: ``tests/cases/views_db.py`` builds a database of the block's
+outline with the sensor, an SRAM and one pin of each edge group, whose
+abstract, netlists and GDS are written by the views' own scripts and the
+flow's streamer; ``tests/cases/timing_model/`` holds a small netlist with its
+SPEF and constraints.
 
 Parasitics
 ----------
@@ -211,7 +245,9 @@ propagated, and written out again in one file. Port delays stay counted from
 the mean clock arrival at the block's registers: each is given against the
 clock pin of the register nearest that mean at both corners
 (``-reference_pin``). Library cells are named without their library, so the
-file serves every corner.
+file serves every corner. The constraints keep a ``set_max_delay`` from the
+sensor's ``alarm`` pin, which OpenSTA reports as no valid start point when it
+reads them.
 
 Timing models
 -------------
@@ -226,11 +262,23 @@ delay for the chip's clock tree. The driving cells of the clock ports are
 removed from the constraints first, since ``write_timing_model`` would add the
 port driver's delay to every arc.
 
-The block's 5% on-chip variation derates (10% on the SRAM and the sensor) are
-in the arcs. A chip that derates the block's cell arcs again counts them twice
-on the clock-to-output arcs, which is pessimistic. The SRAM has a typical view
-alone, so its delays in the slow and fast models are typical ones with the
-larger derate.
+``write_timing_model`` sets the constraints' derates aside while it writes:
+on a small block the model came out the same with and without the 5% derates.
+The arcs therefore carry no on-chip variation, and the chip must derate the
+block's arcs, checks included, as it derates its own cells. The
+clock-to-output arcs include the block's clock insertion delay; with ideal
+clocks OpenSTA takes that insertion out again (seen on the small test
+block), so the chip must time the block with propagated clocks. Each output has one
+clock-to-output, the latest, which the chip's hold checks on that output use
+too. The SRAM has a typical view alone, so its delays in the slow and fast
+models are typical ones.
+
+``check_timing_model.py`` compares each model with flat timing of the block
+at the same corner (``flat_timing.tcl``, in OpenSTA), on sign-off's netlist,
+SPEF and Liberty of that corner, in the conditions in which the model is
+written. The tolerance and its reasons are in the plan (section Timing model
+check): setup and hold within 1 ps, and clock to output no more than 1 ps
+earlier and 15 ps later than flat timing.
 
 Abstract
 --------
@@ -251,23 +299,32 @@ rewritten from the database:
   kit's LEF sets ``USEMINSPACING OBS OFF``, it would need 0.072 um of spacing
   and leave no room for a wire on the reserved track.
 * M9 holds only the supply pins and is not obstructed.
-* The sensor keep-out, the sensor grown by 3 um on each side, is obstructed
-  on M1 to M5, the layers that the sensor's own LEF obstructs.
+* The sensor keep-out, the sensor grown by 3 um on each side (20 x 24 um at
+  the centre), is obstructed as one rectangle on M1 to M5, the layers that
+  the sensor's own LEF obstructs.
 
 Where the block's power grid reaches past the outline, the obstructions
 follow it, so that the abstract still covers the grid, and the check below
 fails.
 
-``flow/views/check_abstract.py`` checks the abstract against the database
-every time ``make views`` runs, and the target fails when a check does:
+``check_abstract.py`` holds the abstract to the plan and to the database:
 
-* the size equals the die, whose origin is the macro's origin,
-* every obstruction and pin lies inside the outline,
+* the size is exactly 139.200 x 278.400 um and equals the die, whose origin
+  is the macro's origin, and every obstruction and pin lies inside it,
 * every port has a pin with a shape, of the port's direction and use, placed
-  as in the database, and the supply pins are on M9 alone,
-* no obstruction or pin on M7 comes within a wire's half width plus the
-  spacing its own width needs of any reserved track,
-* the sensor keep-out is covered on each layer the sensor obstructs,
+  as in the database; the supply pins are on M9 alone,
+* every signal pin reaches its edge: the fragment link west, the L2 port
+  east, AXI4-Lite, ``therm_alarm``, the test ports, clocks and resets south,
+* M1 to M6 and M8 are obstructed over the outline, open only within the
+  layer's clearance of a pin of that layer, and no obstruction lies on a pin,
+* the free M7 tracks of the abstract, on which a minimum-width wire over the
+  full height keeps the spacing of every M7 shape, are exactly the tracks
+  that the database's M7 routing grid leaves out, and those are exactly
+  x = 0.016 + 0.192 k um; every other M7 track is obstructed over the full
+  height,
+* the keep-out is 20 x 24 um at the centre of the outline, equals the
+  database's hard placement blockage, and is one obstruction on each of M1 to
+  M5,
 * every shape of the power grid lies under an obstruction or a pin of its
   own net.
 
@@ -277,17 +334,29 @@ Building
 .. code-block:: sh
 
    make views
-   make views VIEWS_ODB=other/6_final.odb VIEWS_GDS=other/6_final.gds
+   make views VIEWS_ODB=other/6_final.odb VIEWS_GDS=other/6_final.gds VIEWS_SIGNOFF=build/signoff/other
 
-Each OpenROAD session uses ``VIEWS_THREADS`` threads (2). The sessions run
-one after the other unless make is given ``-j``. ``views-gds``,
-``views-netlist``, ``views-spef``, ``views-sdc``, ``views-lib`` and
-``views-lef`` build one kind each. Logs go to ``build/views/logs/``.
+Each OpenROAD or OpenSTA session uses ``VIEWS_THREADS`` threads (2). The
+sessions run one after the other unless make is given ``-j``. ``views-gds``,
+``views-netlist``, ``views-spef``, ``views-sdc``, ``views-lib``,
+``views-lef`` and ``views-sensor`` build one kind each, and each check has a
+target of its own (``views-check-abstract``, ``views-check-model-slow`` and
+so on). Logs go to ``build/views/logs/``. The flat timing takes about 21
+minutes a corner with one thread on the placed database, against about half
+a minute for the model itself.
 
 A database that is not routed yet has no parasitics to extract. With
 ``VIEWS_PARASITICS=estimated``, the constraints and models are written from
-placement estimates, no SPEF is written, and the clocks have no tree, so the
-models' clock arcs are not meaningful.
+placement estimates, no SPEF is written or checked, the flat timing of the
+model's check runs on the views' own database with the same estimates, and
+the clocks have no tree, so the models' clock arcs are not meaningful.
+
+These checks have run on one database so far, the placed database of the
+full run of commit b3f1fe6 with ``VIEWS_PARASITICS=estimated`` (trial
+``views_trial``, ``runs/views_trial/record.rst``): every check but the
+SPEF's ran, and all passed but the netlist with supplies, since the cells
+that placement adds get their supply connections only at the clock tree
+stage. No routed database, SPEF or sign-off folder has been through them.
 
 The sensor's own views, written by us from its figures (100 MHz reference
 clock, ``start`` setup 1.0 ns and hold 0.3 ns, ``code`` and ``valid``

@@ -878,6 +878,59 @@ to 2, hold unchanged; the 25 slew pins at FF stayed.
 Step 2 removed no cell there (the resizer's ``remove_buffers`` reported 0
 removed), and the routed path of the stage has not yet run to its end.
 
+Timing model check
+------------------
+
+The chip times the block by its Liberty model, one file a corner, written by
+``write_timing_model`` (integration notes, section Hand-off views). Its check
+times the block flat at the same corner on sign-off's netlist, SPEF and
+Liberty, in the conditions in which the model is written: the committed
+constraints of the mode with the tree built and the clocks propagated, but
+without port delays, derates and clock source latency, which
+``write_timing_model`` sets aside while it writes, and without a driving cell
+on the clock ports. An input arrives at 0 with no clock. Its setup is the
+latest data arrival at a register less that register's clock arrival plus
+its setup time, and its hold the earliest clock arrival less the earliest
+data arrival plus its hold time, taken over every register it reaches. Clock
+to output is the latest arrival at the output after the clock edge at the
+port, with the output's 4 fF load, and the model's table is read at that load
+plus the output pin's own capacitance, as a timer reads it. Every arc must
+have its flat figure and every flat figure its arc, and the model may differ
+from flat timing by:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Arc
+     - Model earlier by at most
+     - Model later by at most
+   * - input setup, input hold
+     - 1 ps
+     - 1 ps
+   * - clock to output
+     - 1 ps
+     - 15 ps
+
+Setup and hold come out of the same netlist, parasitics and Liberty in both,
+so they agree to rounding: within 0.01 ps at all three corners on trial
+``views_trial`` (the placed database of the full run of commit b3f1fe6, on
+placement estimates). Clock to output cannot agree as closely. The model
+keeps the output driver's delay table over its load and adds the rest of the
+block's delay to it, so the chip's load counts as a capacitance at the
+driver, while flat timing sees the output net's resistance between the
+driver and the pin. On that trial the model was later than flat timing on
+every output, by 0.04 to 12.4 ps (12.4 at SS, 8.5 at TT, 6.4 at FF), and
+never earlier. The 15 ps bound rests on those estimates; the routed
+database has not been checked yet.
+
+The bounds lie well inside the faults that the check is there to find. A
+model written with the clock port's driving cell moves every setup and hold
+arc by that cell's delay: 11.5 ps on the small block of the check's own test,
+and 4.4 ns on the trial, whose clock ports drive every register with no tree
+yet. A fast model written with the slow corner loaded gets the slow clock to
+output: 200 ps in place of 95 ps on the small block.
+
 Latency and throughput budget
 =============================
 
