@@ -1202,6 +1202,12 @@ first.
      - The next expected L2 request. Reads carry data 0.
    * - ``Q <76 hex>``
      - Queue a quad (``frag_data``) for the fragment driver.
+   * - ``QW <n> <76 hex>``
+     - Queue a quad that the fragment driver presents from the n-th
+       ``clk_core`` rising edge (n at least 1) after the one on which the
+       next AXI access is presented, and holds until it is accepted. The
+       generator follows it with a CMD write of op 0, whose outcome does not
+       depend on the order of the two.
    * - ``WAITQ``
      - Wait until every queued quad has been accepted.
    * - ``IDLE``

@@ -973,6 +973,7 @@ def run_commands():
     case.wait_idle()
 
     command_during_miss(case, rng)
+    quads_during_cmd_write(case, rng)
     base_change_after_resolve(case, rng, moved_base_4)
     base_change_of_dirty_surface(case, rng, moved_base_2)
     wide_pitch(case, rng, wide_base)
@@ -1021,6 +1022,44 @@ def command_during_miss(case, rng):
     case.wait_idle()
 
     case.comment("flush: tile (8, 7) holds the cleared state, without the quad")
+    flush(case)
+    case.wait_idle()
+
+
+# Edges after AWVALID at which the QW quads below are presented. With AW and W
+# together the core performs the CMD write on the sixth clk_core edge after
+# AWVALID rises, and the link's registered ready still takes a quad on the
+# seventh; the range covers every edge of the write.
+QW_EDGES = range(1, 13)
+
+
+def quads_during_cmd_write(case, rng):
+    """Quads presented while a CMD write is in progress, whose order against
+    the command the specification leaves free. Tiles (0, 11) and (1, 11) of
+    surface 0 are resident and tile (2, 11) is not. Each step writes RECT_MIN,
+    then CMD op 0 (none) of surface 0 with a quad to tile (1, 11) presented
+    from the n-th clk_core edge after AWVALID, for every n of QW_EDGES, so
+    that one step offers the quad on the last edge on which the link takes it
+    while the command is queued. Op 0 does nothing to tiles, so in either
+    order the quad must reach its own tile with no L2 traffic. The command's
+    tile is resident ((0, 11)) or not ((2, 11)), so that a quad looked up
+    against the command's tile instead of its own is written into the wrong
+    slot or misses; the FLUSH at the end writes both resident tiles."""
+    case.comment("quads to tiles (0, 11) and (1, 11), so that both are resident")
+    case.q(opaque_quad(rng, 0, (0, 11), 0, z_func=K.Z_ALWAYS))
+    case.q(opaque_quad(rng, 0, (1, 11), 0, z_func=K.Z_ALWAYS))
+    case.wait_idle()
+    for command_tile in ((0, 11), (2, 11)):
+        case.comment(f"CMD op 0 with RECT_MIN at tile {command_tile}, a quad to tile (1, 11) presented "
+                     f"from edge {QW_EDGES[0]} to {QW_EDGES[-1]} after AWVALID: the quad hits its own tile")
+        for edge in QW_EDGES:
+            case.w(K.ADDR_RECT_MIN, (command_tile[1] << 16) | command_tile[0])
+            quad = opaque_quad(rng, 0, (1, 11), rng.randrange(16), z_func=K.Z_ALWAYS)
+            if case.q_during_write(quad, edge):
+                raise RuntimeError(f"{case.name}: the quad during the CMD write made L2 traffic")
+            case.w(K.ADDR_CMD, K.OP_NONE)
+            case.wait_idle()
+    case.comment("flush: tile (0, 11) without the quads above, tile (1, 11) with them")
     flush(case)
     case.wait_idle()
 

@@ -44,6 +44,8 @@ module douai_rop_tb;
     bit [303:0] data;
     int kind;
     int line;
+    int after_axi;
+    int axi_ticket;
   } quad_entry_t;
 
   typedef struct {
@@ -228,6 +230,8 @@ module douai_rop_tb;
   bit [1:0] axi_sampled_rresp = '0;
   bit axi_b_waiting = 1'b0;
   bit axi_r_waiting = 1'b0;
+  int axi_started = 0;
+  int axi_start_cycle = 0;
 
   // Sensor alarm monitor
   logic alarm_seen = 1'b0;
@@ -564,6 +568,8 @@ module douai_rop_tb;
     if (axi_start && !axi_busy) begin
       axi_start = 1'b0;
       axi_busy = 1'b1;
+      axi_started++;
+      axi_start_cycle = cycle;
       axi_aw_done = !axi_request_write;
       axi_w_done = !axi_request_write;
       axi_b_done = !axi_request_write;
@@ -644,7 +650,10 @@ module douai_rop_tb;
 
     // Fragment link
     if (!frag_presenting && frag_queue.size() > 0) begin
-      if (frag_queue[0].kind == MEASURE_OPAQUE || frag_queue[0].kind == MEASURE_BLEND || hold_presentation || core_reset_at_edge) begin
+      if (frag_queue[0].after_axi > 0 && !hold_presentation && !core_reset_at_edge) begin
+        // QW: from the given edge after the next AXI access is presented
+        frag_presenting = axi_started > frag_queue[0].axi_ticket && cycle >= axi_start_cycle + frag_queue[0].after_axi;
+      end else if (frag_queue[0].kind == MEASURE_OPAQUE || frag_queue[0].kind == MEASURE_BLEND || hold_presentation || core_reset_at_edge) begin
         frag_presenting = 1'b1;
       end else if (frag_queue[0].kind == MEASURE_LATENCY) begin
         frag_presenting = cycle >= last_accept_cycle + LATENCY_HORIZON && cycle >= last_write_edge + LATENCY_QUIET;
@@ -907,6 +916,9 @@ module douai_rop_tb;
         expect_queue.push_back(entry);
       end else if (word == "Q") begin
         check_length(text, 78);
+      end else if (word == "QW") begin
+        check_fields($sscanf(text, "QW %d %s", value, key), 2);
+        if (value < 1 || key.len() != 76) fail("malformed line");
       end else if (word == "IDLE") begin
         last_idle_line = current_line;
       end else if ((word == "RESET" || word == "RHOLD") && $sscanf(text, "%s %s", word, key) == 2 && key == "core") begin
@@ -942,6 +954,18 @@ module douai_rop_tb;
         entry.data = quad;
         entry.kind = measure_kind;
         entry.line = current_line;
+        entry.after_axi = 0;
+        entry.axi_ticket = 0;
+        frag_queue.push_back(entry);
+      end
+      "QW": begin
+        check_fields($sscanf(text, "QW %d %h", value, quad), 2);
+        if (value < 1) fail("malformed line");
+        entry.data = quad;
+        entry.kind = measure_kind;
+        entry.line = current_line;
+        entry.after_axi = value;
+        entry.axi_ticket = axi_started;
         frag_queue.push_back(entry);
       end
       "WAITQ": wait_queue_empty();

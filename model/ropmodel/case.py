@@ -45,6 +45,9 @@ class CaseWriter:
         self.quads = 0
         self.blended = 0
         self.held = set()
+        # A QW quad waits for the next AXI access, which must be a CMD write
+        # of op 0
+        self.write_quad_pending = False
         # Surfaces with a quad or RESOLVE accepted since the last FLUSH
         self.surfaces_used = set()
         # Body line and request count at the last IDLE: the testbench does not
@@ -95,6 +98,7 @@ class CaseWriter:
     # Quads
 
     def q(self, quad):
+        self.check_no_write_quad("quad")
         if "core" in self.held:
             raise CaseError("quad while the core is held in reset")
         self.emit(f"Q {quad.hex()}")
@@ -106,11 +110,38 @@ class CaseWriter:
         self.accepted = False
         return self.expect_new_requests()
 
+    def q_during_write(self, quad, edge):
+        """A quad presented on the fragment link from the given clk_core
+        edge after the next AXI access is presented. The specification leaves
+        free the order of a quad accepted during a CMD write and that command,
+        so the next access must be a CMD write of op 0 (none), whose outcome
+        does not depend on the order."""
+        if "core" in self.held:
+            raise CaseError("quad while the core is held in reset")
+        if self.write_quad_pending:
+            raise CaseError("a QW quad is already waiting for its CMD write")
+        if edge < 1:
+            raise CaseError("QW edge below 1")
+        self.emit(f"QW {edge} {quad.hex()}")
+        self.model.quad(quad)
+        self.surfaces_used.add(quad.surface)
+        self.quads += 1
+        self.blended += quad.blend_en
+        self.idle = False
+        self.write_quad_pending = True
+        return self.expect_new_requests()
+
+    def check_no_write_quad(self, what):
+        if self.write_quad_pending:
+            raise CaseError(f"{what} while a QW quad waits for its CMD write")
+
     def waitq(self):
+        self.check_no_write_quad("WAITQ")
         self.emit("WAITQ")
         self.accepted = True
 
     def wait_idle(self):
+        self.check_no_write_quad("IDLE")
         self.emit("IDLE")
         self.model.drain()
         if self.expect_new_requests():
@@ -137,7 +168,7 @@ class CaseWriter:
 
     def check_write(self, addr):
         self.check_axi()
-        if addr == K.ADDR_CMD and not self.accepted:
+        if addr == K.ADDR_CMD and not self.accepted and not self.write_quad_pending:
             raise CaseError("CMD written before the earlier quads are accepted (WAITQ)")
         if addr in (K.ADDR_MODE, K.ADDR_COUNTER_CLEAR) and not self.idle:
             raise CaseError("MODE or COUNTER_CLEAR written while not idle")
@@ -154,6 +185,7 @@ class CaseWriter:
 
     def read_expectation(self, addr, allow_x):
         self.check_axi()
+        self.check_no_write_quad("read")
         data, resp = self.model.axi_read(addr)
         sensor_unsettled = self.model.sensor_busy
         timing = (addr in _IDLE_READS and not self.idle) or \
@@ -166,12 +198,16 @@ class CaseWriter:
 
     def w(self, addr, data, strb=0xF):
         self.check_write(addr)
+        write_quad = self.write_quad_pending
+        if write_quad and (addr != K.ADDR_CMD or data & 3 != K.OP_NONE):
+            raise CaseError("the access after a QW quad must be a CMD write of op 0")
         resp = self.model.axi_write(addr, data, strb)
         self.emit(f"W {addr:03x} {data & 0xFFFFFFFF:08x} {strb:x} {resp}")
         if addr == K.ADDR_CMD and not self.model.core_held:
             self.idle = False
-            self.accepted = True
+            self.accepted = not write_quad
             self.note_command(data)
+        self.write_quad_pending = False
         self.expect_new_requests()
         return resp
 
@@ -190,6 +226,7 @@ class CaseWriter:
         return data
 
     def wr(self, waddr, wdata, strb, raddr, allow_x=False):
+        self.check_no_write_quad("WR")
         self.check_write(waddr)
         bresp = self.model.axi_write(waddr, wdata, strb)
         if waddr == K.ADDR_CMD and not self.model.core_held:
@@ -226,6 +263,7 @@ class CaseWriter:
         (a fill) that were requested after the last IDLE."""
         if domain not in RESET_DOMAINS:
             raise CaseError(domain)
+        self.check_no_write_quad("reset")
         if domain == "core":
             if self.l2_in_progress:
                 if not reads_pending:
@@ -265,6 +303,7 @@ class CaseWriter:
         """Hold a reset asserted across the following lines."""
         if domain not in RESET_DOMAINS or domain in self.held:
             raise CaseError(domain)
+        self.check_no_write_quad("reset")
         if domain == "core":
             if not self.idle or self.l2_in_progress or self.model.sensor_busy:
                 raise CaseError("core reset held while not idle")
@@ -344,6 +383,8 @@ def replay(text, flush_counts_evictions=False):
             expected.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
         elif kind == "Q":
             model.quad(Quad.from_hex(fields[1]))
+        elif kind == "QW":
+            model.quad(Quad.from_hex(fields[2]))
         elif kind == "W":
             resp = model.axi_write(int(fields[1], 16), int(fields[2], 16), int(fields[3], 16))
             if resp != int(fields[4]):

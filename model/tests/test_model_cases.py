@@ -233,3 +233,24 @@ def test_free_response_read():
     assert replay(case.text()) == 3
     with pytest.raises(ReplayError):
         replay(case.text().replace("524f5001 x", "524f5001 2"))
+
+
+def test_writer_quad_during_cmd_write():
+    case = small_writer()
+    case.q(Quad())
+    case.wait_idle()
+    case.q_during_write(Quad(qx=1), 6)
+    line = case.text().splitlines()[-1]
+    assert line.startswith("QW 6 ") and len(line) == 81
+    # only a CMD write of op 0 may follow, and nothing may come between
+    for refused in (lambda: case.q(Quad()), case.waitq, case.wait_idle,
+                    lambda: case.r(K.ADDR_ID), lambda: case.w(K.ADDR_RECT_MIN, 0),
+                    lambda: case.command(K.OP_FLUSH, 0), lambda: case.reset("core", 4),
+                    lambda: case.q_during_write(Quad(), 2)):
+        with pytest.raises(CaseError):
+            refused()
+    case.w(K.ADDR_CMD, K.OP_NONE)
+    case.wait_idle()
+    assert replay(case.text()) > 0
+    with pytest.raises(CaseError):
+        case.q_during_write(Quad(), 0)
