@@ -73,8 +73,8 @@ them many times.
      - CLEAR of resident and non-resident tiles and of an empty rectangle,
        FLUSH, RESOLVE of non-resident tiles and of all-unknown pixels, every
        reciprocal, a full queue, register writes between queued commands,
-       commands against quads before and after, and a descriptor change
-       after FLUSH.
+       commands against quads before and after, a quad presented on each
+       edge of a CMD write, and a descriptor change after FLUSH.
      - DR-7, second review 2
    * - ``axi``
      - Every register's reset value and access, WSTRB, unmapped addresses,
@@ -174,32 +174,76 @@ Sign-off judges these over all runs together:
   first landing whose testbench passes.
 
 A surviving mutant is answered with a better test, in one of the free runs
-if needed. At commits d89c4ec, 522ef49 and 2602a2d coverage passes and the mutants pass both
-bars (``make bench-quality``). Three earlier survivors were answered with new case
-sections (a pitch with bit 15 set, snooped writes to a word whose old colour
-waits for the lanes, and a core reset during a sensor conversion). These
-survivors remain (the first at d89c4ec only, the other three at both
-commits), and no test at the ports can catch them:
+if needed. At commits d89c4ec, 522ef49 and 2602a2d coverage passes and the
+mutants pass both bars (``make bench-quality``). Four earlier survivors were
+answered with new case sections (a pitch with bit 15 set, snooped writes to a
+word whose old colour waits for the lanes, a core reset during a sensor
+conversion, and a quad accepted during a CMD write, below). A clock gate's
+test enable stuck at 1 (RD-stage gate), a survivor at d89c4ec, is no longer
+drawn.
+
+Sign-off simulates each mutant in a netlist of the whole block flattened by
+Yosys, in which the block's internal signals keep no names, and a run
+catches a mutant only by failing or hanging. The testbench may not reach
+inside the design, so only a test at the ports can catch a mutant there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Commit
+     - Command
+     - Mutants caught (all / control)
+     - Survivors
+   * - b699386
+     - ``signoff run signoff/douai_rop.toml --only
+       lock,design,bench,coverage,mutants -j 2``
+     - 30 of 30 (3 more proved equivalent) / 17 of 20
+     - the three below
+   * - ecf38e6 (the same RTL)
+     - the same
+     - 30 of 30 (3 more proved equivalent) / 18 of 20
+     - ``perform`` and ``|stage_valid_q`` below
+
+The survivor caught at ecf38e6, ``u_tile_tags.command_armed_q``
+loading 1 in place of ``command_valid_o``, lets a command start in the
+cycle after its CMD write is performed, while the fragment link's registered
+ready still takes one quad. That quad is then looked up against the
+command's tile, not its own. The ``commands`` run now presents a quad to a
+resident tile on each ``clk_core`` edge 1 to 12 after AWVALID of a CMD write
+of op 0 (``QW`` lines, interface specification, section Test case files),
+once with the command's tile resident and once not. The specification leaves
+the order of such a quad and the command free, and op 0 changes no tile, so
+the quad must reach its own tile with no L2 traffic in either order. With
+the mutant, the quad on edge 6 is written into the command's tile, or misses
+and fills its own tile a second time; the run fails.
+
+Two survivors remain. Neither changes the block's ports:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Why no port test sees it
-   * - A clock gate's test enable stuck at 1 (RD-stage gate)
-     - The gate stays open; the RD registers are read only when their valid
-       bit is set, so only power changes.
-   * - ``u_tile_tags.command_armed_q`` reset stuck by
-       ``command_valid_o`` at 1
-     - It only moves a quad accepted during the CMD write to the other side
-       of the command, an order the specification leaves free.
+     - Why no test at the ports sees it
    * - ``perform`` stuck at 1 in the logic of ``u_regs.ack_resp_o``
-     - The response is recomputed from a request that does not change until
-       the AXI side has taken it.
+     - Equivalent at the ports, not inside. The response register loads
+       in every core cycle from the registered request address instead of
+       only on the edge that performs the access, so between accesses it can
+       hold another value. The AXI slave takes the response only together
+       with the acknowledge, and it changes the address only for its next
+       access, which it issues once the acknowledge is low (or in its own
+       reset, when it takes no response), so on every edge on which the slave
+       takes the response both designs give the same value.
+       The specification and the plan fix the response only with the
+       acknowledge; the enable saves toggles and nothing else.
    * - ``|stage_valid_q`` stuck at 0 in the resolve datapath's gate enable
-     - The engine's active flag covers every cycle in which a stage is valid,
-       so the gate opens anyway; only the enable's redundancy is lost.
+     - Equivalent in every reachable state, inside the design too. A stage
+       is valid only after a read, which needs ``active_q``; ``active_q``
+       falls only on the handshake of the eighth beat, which follows the
+       last pixel leaving the last stage, and a core reset clears both. The
+       gate's enable therefore has the same value in every reachable cycle.
+       Sign-off stops the proof after about a minute, before it ends.
 
 Gate-level simulation
 =====================
