@@ -3,12 +3,326 @@ Douai-ROP integration notes
 ===========================
 
 Douai-ROP is delivered as one flat hard block, ``douai_rop``, placed 32 times
-on the chip, one per render output slice. Each copy connects to the
-shader-export crossbar on its west edge, to its L2 slice on its east edge, and
-to the AXI4-Lite configuration bus, the power controller and the test
-controller on its south edge. These notes list what the chip must provide and
-what it receives. Port behaviour is specified in the interface specification
-and the block's layout in the plan.
+on the chip, one per render output slice. The block is a rectangle of
+139.200 x 278.400 um, fixed at RTL freeze, with its origin at the lower left
+corner. Each copy takes quads from the shader-export crossbar on its west
+edge, exchanges tiles with its L2 slice on its east edge, and meets the
+AXI4-Lite configuration bus, the power controller and the test controller in
+a 12 um corridor at the centre of its south edge. The north edge has no
+pins. Signals use M1 to M7, except every third M7 track, which is left free
+for the chip's memory crossbar. M8 and M9 carry the block's power grid, and
+its M9 straps are the block's supply pins. The analog team's thermal sensor
+is placed at the block's centre and is part of the block.
+
+Port behaviour is specified in the interface specification, and the block's
+floorplan, clocking and power grid in the plan. These notes give what the
+chip connects to and what it must provide.
+
+The block is not signed off. Each measured figure below names the run that
+made it. Most come from run ``eighth_full_pass``, the first complete routed
+database and its full sign-off (RTL of commit 0a9472b, flow of commit
+165f20d, variant ``base``, before any ECO), recorded in
+``runs/eighth_full_pass/record.rst``. That sign-off failed on setup at SS
+(-62.8 ps on 28 endpoints inside the block, SRAM write-data inputs and
+``u_sensor_if.code_o``). It also left open slew on 21 pins at SS and 25 at
+FF, the clock-pin slew of one register (62.4 ps at TT, limit 60 ps) and the
+port skew of one input register (section `Port budgets`_). Hold was met at
+every corner, worst +5.0 ps at FF. Timing through an SRAM rests on its
+typical-only Liberty view, which the constraints derate by 10% in place of
+5%, and power and drop rest on that view's power, taken without a derate.
+Those figures are estimates and are marked where they appear.
+
+Pins
+====
+
+Every signal port has one pin on the edge of its group. The table is derived
+from the flow's pin placement rules (``flow/io_placement.tcl``, with the
+SRAM rows of ``flow/macro_placement.tcl``) and the port list of the RTL top
+(``rtl/douai_rop.sv``), not read from a database. The floorplan stage prints
+the same counts (306 west, 549 east, 147 south), and the abstract's check
+holds every pin of the database it is given to its edge (section `Abstract`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 10 20
+
+   * - Edge
+     - Port
+     - Dir
+     - Bits
+     - Clock
+   * - west
+     - ``frag_valid``
+     - in
+     - 1
+     - ``clk_core``
+   * - west
+     - ``frag_ready``
+     - out
+     - 1
+     - ``clk_core``
+   * - west
+     - ``frag_data[303:0]``
+     - in
+     - 304
+     - ``clk_core``
+   * - east
+     - ``l2_req_valid``, ``l2_req_write``
+     - out
+     - 2
+     - ``clk_core``
+   * - east
+     - ``l2_req_ready``
+     - in
+     - 1
+     - ``clk_core``
+   * - east
+     - ``l2_req_addr[31:0]``
+     - out
+     - 32
+     - ``clk_core``
+   * - east
+     - ``l2_req_data[255:0]``
+     - out
+     - 256
+     - ``clk_core``
+   * - east
+     - ``l2_fill_valid``
+     - in
+     - 1
+     - ``clk_core``
+   * - east
+     - ``l2_fill_ready``
+     - out
+     - 1
+     - ``clk_core``
+   * - east
+     - ``l2_fill_data[255:0]``
+     - in
+     - 256
+     - ``clk_core``
+   * - south
+     - ``clk_core``, ``clk_axi``, ``clk_sens``
+     - in
+     - 3
+     -
+   * - south
+     - ``rst_core_n``, ``rst_axi_n``, ``rst_sens_n``
+     - in
+     - 3
+     - asynchronous
+   * - south
+     - ``s_axi_awvalid``, ``s_axi_awaddr[11:0]``, ``s_axi_wvalid``,
+       ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bready``,
+       ``s_axi_arvalid``, ``s_axi_araddr[11:0]``, ``s_axi_rready``
+     - in
+     - 65
+     - ``clk_axi``
+   * - south
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+       ``s_axi_bresp[1:0]``, ``s_axi_arready``, ``s_axi_rvalid``,
+       ``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``
+     - out
+     - 41
+     - ``clk_axi``
+   * - south
+     - ``therm_alarm``
+     - out
+     - 1
+     - ``clk_axi``
+   * - south
+     - ``test_mode``, ``scan_en``
+     - in
+     - 2
+     - static
+   * - south
+     - ``scan_in[15:0]``
+     - in
+     - 16
+     - the chain's
+   * - south
+     - ``scan_out[15:0]``
+     - out
+     - 16
+     - the chain's
+
+The west edge thus holds 306 pins, the east edge 549 and the south edge 147,
+1,002 in all. The groups lie on these spans.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Layer
+     - Span (block coordinates)
+   * - west, east
+     - M4
+     - y = 35.888 to 242.752 um, between the two SRAM rows and 2 um clear
+       of each. The south row covers y = 0.288 to 33.888 um and the north
+       row y = 244.752 to 278.352 um.
+   * - south
+     - M5
+     - x = 64.100 to 75.100 um, the 12 um corridor between the color SRAMs
+       less 0.5 um at each end, and less the span of each M5 supply strap
+       that reaches the south edge, widened by 0.036 um on either side.
+       ``clk_core`` is placed first, on the corridor's centre track
+       (x = 69.600 to 69.624 um, 0.192 um deep).
+   * - north
+     -
+     - no pins
+
+The pins sit on the routing tracks of their layer (M4 at y = 0.012 +
+0.048 k um, M5 at x = 0.012 + 0.048 k um), at least one track apart. Within
+its span the pin placer orders the pins by wire length, so the position of
+each pin may change between runs. The position to connect to is the one in
+the abstract (``douai_rop.lef``) of the database that is handed over.
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide, in
+VSS/VDD pairs 1.6 um apart every 24 um. ``VSS`` lies at x = 7.2 + 24 k to
+8.8 + 24 k um and ``VDD`` at x = 10.4 + 24 k to 12.0 + 24 k um, for
+k = 0 to 5. The floorplan stage reports the two pairs beside the sensor
+(``flow/pdn_finish.tcl``), and the 24 um pitch of ``flow/power_plan.tcl``
+gives the rest. The chip's grid connects to these straps.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 40 34
+
+   * - Clock
+     - Period
+     - Relation at the pins
+     - Logic
+   * - ``clk_core``
+     - 909 ps
+     - reference
+     - fragment input, tags, pipeline, SRAMs, engines, L2 requests,
+       registers, counters, core side of the sensor interface
+   * - ``clk_axi``
+     - 1,818 ps
+     - divided from ``clk_core``, rising edges on every second rising
+       edge of ``clk_core``, high for 909 ps
+     - AXI4-Lite channel logic, the alarm synchronizer and its output flop
+   * - ``clk_sens``
+     - 10 ns
+     - asynchronous to both
+     - sensor start and capture, the sensor's ``ref_clk``
+
+The block's constraints create ``clk_core`` and ``clk_axi`` at their ports,
+with no latency and no offset, and time every path between them as
+synchronous. The block's sign-off therefore assumes that a rising edge of
+``clk_axi`` arrives at its pin together with a rising edge of ``clk_core`` at
+its pin. Which of the two ``clk_core`` edges it shares is free, since every
+level sent from ``clk_core`` to ``clk_axi`` is held for two core cycles. The
+AXI4-Lite ports and ``therm_alarm`` are timed against ``clk_axi`` at the
+block's pins, so the chip's AXI master must be clocked by ``clk_axi`` or by
+a clock in its phase. ``therm_alarm`` is a level that follows the sensor's
+alarm within four ``clk_axi`` cycles, and the power controller must sample it
+on ``clk_axi`` or through a synchronizer of its own.
+
+Inside the block, a chain of buffers before the ``clk_axi`` tree keeps the
+mean insertion delay of the ``clk_axi`` registers within 30 ps of that of
+the ``clk_core`` registers. On run ``eighth_full_pass`` the ``clk_axi``
+registers were 17.1 ps later at SS and 10.2 ps earlier at FF (the project's
+clock report on sign-off's extraction). Any offset between the two clock
+pins adds to these figures. The block sets no allowance for it. The paths
+between the two clocks were signed off with the pins in phase, and their
+slack alone was not reported. The timing model cannot show such an offset
+either, because these paths run from register to register inside the block
+and the model keeps only the arcs at the ports. The chip must therefore hold
+the offset between the two pins in its own clock budget.
+
+The table gives the insertion delay from each clock pin on run
+``eighth_full_pass``, on the routed wires with sign-off's extraction. The
+port budgets count from the register means.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Sinks
+     - SS mean (skew)
+     - TT mean
+     - FF mean
+   * - ``clk_core`` registers (18,875)
+     - 420.8 ps (108.1 ps)
+     - 318.8 ps
+     - 261.8 ps
+   * - ``clk_core`` SRAM clock pins (34)
+     - 498.7 ps (124.4 ps)
+     - not recorded
+     - not recorded
+   * - ``clk_axi`` registers (123)
+     - 437.9 ps (33.2 ps)
+     - not recorded
+     - 10.2 ps before ``clk_core``'s
+   * - ``clk_sens`` registers (23)
+     - 131.7 ps (64.2 ps)
+     - not recorded
+     - not recorded
+
+The SS column is the project's clock report. The TT and FF means of the
+``clk_core`` registers are those of sign-off's port skew check. The timing
+models give the insertion of each clock pin at their corner
+(``min_clock_tree_path`` and ``max_clock_tree_path``), for the chip's own
+clock tree.
+
+Resets
+======
+
+The three resets are active low, one per clock domain, and each may be
+asserted at any time alone. Assertion is asynchronous. The release passes
+through a reset synchronizer of the domain's clock inside the block, so the
+chip needs no timing between a release and the clock. The constraints bound
+every path from each reset port with ``set_max_delay`` 909 ps (clock latency
+ignored) and no hold check, in place of a port budget. The logic is reset
+on clock edges, so a domain's clock must run while its reset is held and
+after the release. The edges at which the logic enters and leaves reset, and the
+first edge at which a port takes a transfer again, are in the interface
+specification (section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 20 38
+
+   * - Reset
+     - Resets
+     - Held low from the assertion
+     - The chip must
+   * - ``rst_core_n``
+     - The tile cache (every tag invalid, contents lost without
+       write-back), MODE, RECT, the surface descriptors, the command queue,
+       the counters, STATUS, SENSOR_DATA, the pipeline and the engines.
+     - ``frag_ready``, ``l2_req_valid``, ``l2_fill_ready``
+     - Reset the L2 slice with it, which then drops the fill beats in
+       flight. Expect SLVERR for an AXI access answered while the core is in
+       reset (the interface specification gives the free cases around the
+       reset), and program the configuration again afterwards.
+   * - ``rst_axi_n``
+     - The AXI channel logic only. Configuration, queued commands, cache
+       and counters are kept.
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``
+     - Treat an AXI access in progress as lost: it gets no response, and a
+       write in progress may or may not have been performed.
+   * - ``rst_sens_n``
+     - The sensor side of the sensor interface. A conversion in progress is
+       abandoned, and the first valid code after the release is discarded.
+     - none
+     - Nothing at the ports. A start that waits for its code is served by a
+       new conversion after the release.
+
+No reset changes ``therm_alarm``. Its synchronizer and output flop have no
+reset and are in no scan chain, and it is defined from the third ``clk_axi``
+edge after power-up.
+
+The bench's ``resets`` run asserts each reset alone between clock edges in
+mid-traffic, with valid high on every channel, and makes an access in the
+first cycle after each release. It passed under sign-off on the RTL, the
+synthesized netlist and the final netlist of run ``eighth_full_pass``.
 
 L2 slice
 ========
@@ -27,115 +341,278 @@ The block takes fill beats without waiting for its request channel, so the
 L2 slice may hold ``l2_req_ready`` low until its pending fill beats have been
 taken.
 
-Clocks and resets
-=================
-
-``clk_core`` (0.909 ns) and ``clk_axi`` (1.818 ns) come from one source.
-``clk_axi`` is divided from the core clock, and its rising edges coincide
-with every second rising edge of ``clk_core`` at the block's pins. The block
-times the paths between them as synchronous and balances the insertion delay
-of its ``clk_axi`` registers to that of its ``clk_core`` registers within
-30 ps, so the chip must deliver the two clocks in phase at the pins, within
-its own skew budget. The AXI4-Lite ports and ``therm_alarm`` are timed
-against ``clk_axi`` at the block boundary. ``clk_sens`` (10 ns, the sensor's
-100 MHz reference) is asynchronous to both.
-
-The three resets are active low and may be asserted at any time, each alone.
-Each clock must run while its reset is held and after it is released. The
-AXI master must treat an access in progress when ``rst_axi_n`` is asserted as
-lost: it gets no response. ``therm_alarm`` is not reset by any reset and is
-defined from the third ``clk_axi`` edge after power-up.
-
 Port budgets
 ============
 
-The budgets are the external delays that the block's constraints assume, as
-maximum input and output delays against the named clock, counted from the
-mean arrival of that clock at the block's registers. Minimum delays are 0.
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
-4 fF.
+The budgets are the external delays that the block's constraints assume,
+that is the time that the chip may take outside the block, given as
+maximum input and output delays against the named clock. They count from
+the mean arrival of that clock at the block's registers (420.8 ps after the
+``clk_core`` pin at SS on run ``eighth_full_pass``), not from the clock pin,
+so the chip's registers at the other end must be clocked with the block's
+registers, as the timing model's clock tree paths give them. Minimum delays
+are 0. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+drives 4 fF. The constraints derate cell and net delays by 5% (0.95 early,
+1.05 late), and the SRAM's and the sensor's cell delays by 10%, since they
+have typical views alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 14 12 22
+   :widths: 40 16 16 28
 
-   * - Group
-     - Ports
+   * - Ports
      - Clock
      - Budget
      - Edge
-   * - fragment link
-     - ``frag_*``
+   * - ``frag_valid``, ``frag_data``, ``frag_ready``
      - ``clk_core``
      - 455 ps
      - west
-   * - L2 port
-     - ``l2_*``
+   * - ``l2_*``
      - ``clk_core``
      - 410 ps
      - east
-   * - AXI4-Lite
-     - ``s_axi_*``
+   * - ``s_axi_*``
      - ``clk_axi``
      - 730 ps
      - south
-   * - alarm
-     - ``therm_alarm``
+   * - ``therm_alarm``
      - ``clk_axi``
      - 730 ps
      - south
-   * - others
-     - resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - own domain
+   * - ``test_mode``, ``scan_en``
+     - ``clk_core``
      - 410 ps
      - south
-   * - every port in ``shift``
-     - all
-     - 5 ns clocks
+   * - ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``clk_core``
+     - 410 ps
+     - south
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``clk_axi``
+     - 410 ps
+     - south
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_sens``
+     - 410 ps
+     - south
+   * - ``rst_core_n``, ``rst_axi_n``, ``rst_sens_n``
+     - none
+     - ``set_max_delay`` 909 ps inside the block
+     - south
+   * - every port but the resets, in ``shift``
+     - its domain's clock at 5 ns
      - 1.5 ns
      -
 
 The fragment budget is the largest because the crossbar is far from the
-slice in both directions.
+slice in both directions. In ``func`` sign-off holds ``test_mode`` and
+``scan_en`` at 0 by case analysis.
 
-Placement and routing
-=====================
+Sign-off checks each port register's clock arrival against the mean, at
+most 45.5 ps (5% of the period). On run ``eighth_full_pass`` one of the
+2,054 port registers missed it. ``u_frag_in.skid_q[263]``, a register of the
+fragment link's skid buffer, was clocked 59.9 ps at SS, 57.4 ps at TT and
+55.0 ps at FF after the mean. The record names the 28 setup misses of that
+run as SRAM write-data inputs and ``u_sensor_if.code_o``, and no output port
+is among them. Slack per port group was not reported.
 
-The outline is a rectangle twice as tall as wide, about 114 x 228 um by the
-plan's first estimate, and is fixed at RTL freeze. The block must be placed
-in R0, with its origin on a multiple of 0.192 um in x. The block leaves every
-third M7 track free for the chip's memory crossbar, at x = 0.016 + 0.192 k um
-from its west edge, and with the kit's M7 grid (pitch 0.064 um, offset
-0.016 um) the origin rule puts those tracks on the chip's reserved tracks.
-The abstract obstructs M1 to M8 over the block, and M7 everywhere but these
-tracks, so the chip routes over the block only there.
+Placement and reserved M7 tracks
+================================
 
-M8 and M9 carry power. The block's supply pins (``VDD``, ``VSS``) are its M9
-straps, to which the chip's grid connects.
+The block must be placed in R0. Its abstract obstructs M1 to M6 and M8 over
+the whole outline, except a clearance around each pin, and M7 on every track
+but the reserved ones. M9 holds only the supply pins. The chip therefore
+routes over the block only on the reserved M7 tracks.
 
-The thermal sensor sits at the block's centre. The analog team allows no cell
-within 3 um of it and no signal routing over it below M6. Both are met inside
-the block (a 20 x 24 um hard placement blockage, and the sensor's own
-obstruction of M1 to M5), and the chip, which routes over the block only on
-reserved M7 tracks, cannot break them.
+The reserved tracks lie at x = 0.016 + 0.192 k um from the block's west
+edge, for k = 0 to 724, so 725 tracks, over the full height of 278.400 um.
+The block's router has no track there, no power shape uses them, and each
+is obstructed in the database. The project's reserved-track check fails on
+any shape of the block closer to a reserved track's centre than 0.048 um
+(0.088 um for a wide shape), so that a 0.032 um wire on the track keeps the
+M7 spacing. It found no such shape on run ``eighth_full_pass``. The
+abstract's check found the same 725 tracks free in the abstract of trial
+``views_trial``, and the other 1,450 obstructed over the full height.
 
-IR drop
-=======
+The kit's M7 grid, which the chip shares, has a 0.064 um pitch and a
+0.016 um offset. If the chip reserves every third of its tracks from its
+first (x = 0.016 + 0.192 j um from the chip's origin), the block's tracks
+meet the chip's when the block's origin lies on a multiple of 0.192 um in x.
+For another of the three phases, the origin moves by 0.064 or 0.128 um.
 
-The block's static drop limits are 2% of the supply per rail and 1% at the
-sensor's supply pins, measured inside the block from its M9 pins taken as
-ideal sources. The chip's drop from its bumps to those pins adds to the
-block's, so the chip's own budget for the path to the block is its total
-limit less the block's share. The block's analysis assumes at least 4 mW per
-SRAM macro and 0.3 mW for the sensor.
+The chip's memory crossbar uses the reserved tracks as follows:
+
+* one minimum-width (0.032 um) wire a track, straight across the block from
+  the south edge to the north edge. A wider wire would break the spacing to
+  the obstructions on the tracks beside it.
+* no via inside the outline, since M6 and M8 are obstructed over the whole
+  block. The wires change layer outside the outline.
+* the neighbouring tracks carry the block's M7 signals and its minimum-width
+  M7 supply pairs (every 5.376 um), with the block's M6 signals and straps
+  below and its M8 straps above.
+
+The block's extraction, its SPEF and its timing model see the reserved tracks
+empty. The coupling between the crossbar's wires and the block's wires
+beside and below them has not been analysed, and the chip's timing and noise
+analysis must add it.
+
+Thermal sensor keep-out and supply straps
+=========================================
+
+The sensor ``u_sensor`` (``therm_sensor``, 14 x 18 um) is placed in R0 with
+its origin at (62.600, 130.200) um, so that its centre is the block's centre,
+as the analog team's thermal model requires. The analog team allows no cell
+within 3 um of it and no signal routing over it below M6. Both are met
+inside the block:
+
+* a hard placement blockage of 20 x 24 um, from (59.600, 127.200) to
+  (79.600, 151.200) um. The abstract carries it as one obstruction on each
+  of M1 to M5.
+* the sensor's own LEF obstructs M1 to M4 over the whole macro and M5 except
+  at its pins. The block routes signals over it on M6 and M7 only.
+* the cell rows are also cut from x = 55.188 to 84.024 um over the height of
+  the keep-out, out to the outer edges of the M9 pairs on either side, so
+  that no cell lies under the sensor's strap pair.
+
+The sensor's M5 supply pins are fed by a dedicated M8 strap pair, each strap
+1.6 um wide, that runs from the nearest M9 strap of its net west of the
+sensor to the nearest one east of it, with the grid's own M8 to M9 vias at
+both ends. Below the pair, the sensor's own grid (M6 straps 0.288 um wide, in
+pairs 0.096 um apart every 2.7 um, and minimum-width M7 pairs every
+1.344 um on free tracks) reaches the M5 pins. No regular M5 to M8 strap
+crosses the sensor, and a placement blockage covers the pair's full length.
+The table gives the pair as the floorplan stage reports it
+(``flow/pdn_finish.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Strap
+     - M8, x and y (um)
+     - M9 straps joined (x, um)
+   * - ``VSS``
+     - x = 55.200 to 80.800, y = 136.800 to 138.400
+     - 55.200 to 56.800 and 79.200 to 80.800
+   * - ``VDD``
+     - x = 58.400 to 84.000, y = 140.000 to 141.600
+     - 58.400 to 60.000 and 82.400 to 84.000
+
+The chip has nothing to do inside the outline. It feeds the four M9 straps
+that the pair joins as it feeds every other M9 strap. Its crossbar wires on
+the reserved M7 tracks pass over the sensor, which the analog team allows.
+
+On run ``eighth_full_pass`` the project's checks found no instance within
+3 um of the sensor and a drop of 0.108% on the sensor's ``VDD`` pins and
+0.107% on its ``VSS`` pins (section `Static IR drop`_).
+
+Static IR drop
+==============
+
+The requirement is 2% static drop per rail, and 1% at the sensor's supply
+pins. The block's drop is measured inside the block, from its M9 pins taken
+as ideal sources, at the typical corner (0.7 V) and at the power of the
+bench's workload (section `Power`_). The chip's drop from its bumps to those
+pins adds to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Rail
+     - Block's drop
+     - Run
+     - Left to the chip of 2%
+   * - ``VDD``
+     - 1.86% (13.0 mV)
+     - ``eighth_full_pass``
+     - 0.14% (about 1.0 mV)
+   * - ``VSS``
+     - 1.81%
+     - ``seventh_full_pass``
+     - 0.19% (about 1.3 mV)
+   * - ``VDD`` at the sensor's pins
+     - 0.108% (0.756 mV)
+     - ``eighth_full_pass``
+     - limit 1%
+   * - ``VSS`` at the sensor's pins
+     - 0.107% (0.752 mV)
+     - ``eighth_full_pass``
+     - limit 1%
+
+The block's sign-off holds it to the whole 2% at its own level. No share has
+been set between the chip and the block, so as built the block takes 1.86%
+of the chip's 2% on ``VDD`` and 1.81% on ``VSS``, and the chip's grid must
+bring the M9 straps within the remainder in the last column to keep the sum
+within 2%. At the sensor's pins the block's own drop leaves the chip 0.89%.
+Sign-off's drop check passed on both rails on run ``eighth_full_pass``, but
+the record of that run gives only the ``VDD`` figure. The ``VSS`` figure is
+that of run ``seventh_full_pass``, whose power grid scripts were the same
+(those of commit f7187ed).
+
+These figures are estimates. Of the power that they rest on, 78% is the
+SRAMs' and the sensor's, from the SRAM's typical-only Liberty taken without
+a derate and from the sensor's assumed 0.3 mW. Each SRAM counts at least
+4 mW in the analysis, and each one's own Liberty already gives more (6.068
+to 6.093 mW on run ``third_full_pass``, the last run whose power was read
+per instance), so nothing is added. The drop at SS and FF, dynamic drop and
+current density were not analysed.
+
+Power
+=====
+
+Sign-off measured the power of run ``eighth_full_pass`` on the final
+netlist with its extracted parasitics, at the typical corner
+(0.7 V, 25 C), in ``func``, with the activity of the bench's ``workload``
+run on that netlist at the ``clk_core`` period of 909 ps. The workload is a
+sustained mix of opaque and blended quads over more tiles than the cache holds,
+with misses, evictions, a CLEAR and a RESOLVE, at the full link rate
+(verification plan). The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part
+     - Power
+     - Run
+   * - Total
+     - 132.8 mW (estimate)
+     - ``eighth_full_pass``
+   * - Macros: the 17 SRAMs by their typical Liberty, and the sensor's
+       assumed 0.3 mW
+     - 103.7 mW (estimate)
+     - ``eighth_full_pass``
+   * - Clock network
+     - 12.5 mW
+     - ``eighth_full_pass``
+   * - Sequential cells
+     - 10.5 mW
+     - ``eighth_full_pass``
+   * - Combinational cells
+     - 6.1 mW
+     - ``eighth_full_pass``
+   * - Internal, switching and leakage power
+     - 118.8, 11.4 and 2.4 mW
+     - ``eighth_full_pass``
+
+The total and the macros' part are estimates, because the SRAM's Liberty has
+a typical view alone, used as it is with no derate, and the sensor's Liberty
+carries no power. Power at SS and FF, leakage at high temperature, idle
+power, power in scan shift and peak power over short windows were not
+measured.
 
 Scan
 ====
 
 The block has 16 scan chains, ``scan_in[n]`` to ``scan_out[n]``, stitched by
-location. Each chain lies in one clock domain and passes through inverting
-scan flops, and the hand-off lists the domain, length and inversion of each
-chain.
+location after placement and ordered by leaf clock net at the clock tree
+stage. Chains 0 to 13 shift on ``clk_core``, chain 14 on ``clk_axi`` and
+chain 15 on ``clk_sens``. Each chain lies in one clock domain and passes
+through inverting scan flops. ``make scan-flush`` prints the domain, length
+and inversion of each chain of a database.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +840,195 @@ clock, ``start`` setup 1.0 ns and hold 0.3 ns, ``code`` and ``valid``
 launched 1.5 ns after the clock), are in ``macros/therm_sensor/`` for the
 analog team: its LEF and its Liberty at the slow, typical and fast corners.
 The README records which views have been built and from which run.
+
+Sources
+-------
+
+Each view is built from these inputs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Input
+     - Taken from
+   * - database and GDS
+     - the flow's final database and GDS of the variant that ``make
+       signoff`` signs off (``eco``),
+       ``build/flow/results/asap7/douai_rop/eco/6_final.odb`` and
+       ``6_final.gds``
+   * - constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc`` as committed
+   * - standard cells
+     - the platform's slow, typical and fast NLDM Liberty, as the flow's
+       configuration names them
+   * - SRAM
+     - the platform's ``fakeregfile_128x64`` LEF and Liberty. The Liberty
+       has a typical view alone, which serves all three corners.
+   * - sensor
+     - the LEF and the slow, typical and fast Liberty in
+       ``macros/therm_sensor/``
+   * - parasitics
+     - the platform's OpenRCX rules (one set) with the platform's via
+       resistances
+   * - the model check's flat timing
+     - the netlist, SPEF and Liberty in sign-off's folder of the same run
+       (``build/signoff/full``)
+
+There are no views of record yet, since no view has been built from a routed
+database. The only set built so far is that of trial ``views_trial``, from
+the placed database of the full run of commit b3f1fe6 on placement estimates,
+which shows that the scripts and checks work and is not for integration.
+
+Sensor figures for the analog team
+==================================
+
+We wrote the sensor's views (``macros/therm_sensor/``) from the figures that
+the analog team gave, and chose the rest ourselves. The table lists every
+figure that the views carry, and the figures of the block around the sensor,
+so that the analog team can check each one against their design. The last
+column says whether a figure was given or is ours, to be confirmed.
+``tests/check_sensor_views.py`` holds the LEF, the three Liberty files, the
+simulation model and the RTL stub to the given figures (``make
+views-check``, part of the test command). Coordinates are in um, in the
+sensor's own frame unless the block's is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 14 18
+
+   * - Figure
+     - Value
+     - Where
+     - Given or ours
+   * - macro
+     - ``therm_sensor``, CLASS BLOCK, 14.000 x 18.000, origin (0, 0),
+       SYMMETRY X Y
+     - LEF
+     - size given
+   * - place
+     - R0, origin at (62.600, 130.200) in the block, centre at the block's
+       centre
+     - block floorplan
+     - centre given
+   * - signal pins
+     - all on M5, 0.024 x 0.288, on the south edge (y = 0 to 0.288). Left
+       edges: ``ref_clk`` 6.000, ``start`` 6.288, ``valid`` 6.432,
+       ``code[n]`` 6.576 + 0.144 n, ``alarm`` 8.016
+     - LEF
+     - ours
+   * - supply pins
+     - M5, 0.312 wide, y = 0.576 to 17.424. ``VDD`` at x = 1.056, 5.664 and
+       10.272, ``VSS`` at x = 3.360, 7.968 and 12.576 (left edges)
+     - LEF
+     - layer given, shapes ours
+   * - obstructions
+     - M1 to M4 over the whole macro. M5 over the whole macro except the
+       pin row (x = 5.928 to 8.112, below y = 0.336, less one shape between
+       ``ref_clk`` and ``start``) and 0.048 around each supply pin. None on
+       M6 and above.
+     - LEF
+     - no signal below M6 given, shapes ours
+   * - corners
+     - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C. Every delay, setup
+       and hold is the same at all three.
+     - Liberty
+     - ours
+   * - ``ref_clk``
+     - clock input, 2.0 fF, at most 320 ps of transition. Driven by
+       ``clk_sens``, 10 ns.
+     - Liberty, constraints
+     - 100 MHz given, capacitance ours
+   * - ``start`` setup and hold
+     - 1,000 ps setup and 300 ps hold to the rising ``ref_clk``, rise and
+       fall, at every transition from 5 to 320 ps. Input 1.5 fF.
+     - Liberty
+     - setup and hold given, capacitance ours
+   * - ``code[9:0]`` and ``valid`` delay
+     - 1,500 ps after the rising ``ref_clk``, rise and fall, for input
+       transitions of 5 to 320 ps and loads of 2.88 to 46.08 fF; at most
+       46.08 fF of load
+     - Liberty
+     - delay given, load range ours
+   * - output transition
+     - for ``code`` and ``valid``, 21 ps at 2.88 fF to 172 ps at 46.08 fF (SS),
+       14 to 108 ps (TT), 10 to 74 ps (FF), those of a x4 buffer
+     - Liberty
+     - ours
+   * - ``alarm``
+     - output level with no timing arc, at most 46.08 fF. The block takes
+       it through a two-flop synchronizer and one more flop in ``clk_axi``
+       to ``therm_alarm``.
+     - Liberty, RTL
+     - alarm given, its view ours
+   * - area and power
+     - 252 um², no leakage and no internal power, ``dont_touch`` and
+       ``dont_use``
+     - Liberty
+     - ours
+   * - conversion
+     - 16 ``ref_clk`` cycles from the edge that samples ``start`` high with
+       no conversion running, then ``valid`` high for one cycle with the
+       code. A start during a conversion is ignored. No reset. The interface
+       specification gives its bound on STATUS bit 3 in conversion times,
+       640 ns with this one.
+     - simulation model (``therm_sensor_model.sv``)
+     - ours
+   * - derate in the block's timing
+     - 10% on the sensor's delays (``code`` and ``valid`` at 1,350 to
+       1,650 ps). Setup and hold are used as given.
+     - constraints
+     - ours
+   * - ``start`` as the block drives it
+     - eight delay cells before the pin, put in at the clock tree stage
+       until hold at FF read at least 30 ps. They gave +39.5 ps on
+       placement estimates, run ``eighth_full_pass``. On that run's routed wires
+       every hold check was met (worst in the block +5.0 ps at FF), but the
+       slack at ``start`` alone was not recorded.
+     - block flow
+     - ours
+   * - keep-out
+     - no cell within 3 um, by a hard placement blockage of 20 x 24 um from
+       (59.600, 127.200) to (79.600, 151.200) in the block, carried in the
+       block's abstract on M1 to M5. The project's check found no instance
+       inside it on run ``eighth_full_pass``.
+     - block floorplan, abstract
+     - given
+   * - strap pair
+     - M8, 1.6 wide and 1.6 apart, ``VSS`` at y = 6.600 to 8.200 and
+       ``VDD`` at y = 9.800 to 11.400 (136.800 to 138.400 and 140.000 to
+       141.600 in the block), each between the nearest M9 straps of its net
+       on either side of the sensor. M6 straps (0.288 wide, in pairs every
+       2.7) and minimum-width M7 pairs (every 1.344) carry them down to the
+       M5 pins. No cell lies beneath the pair.
+     - block power grid
+     - pair from M8 with no cells beneath given, shapes ours
+   * - assumed power
+     - 0.3 mW, added to the sensor in sign-off's power and drop analysis
+     - sign-off limits
+     - given
+   * - drop at the supply pins
+     - 0.108% on ``VDD`` (0.756 mV) and 0.107% on ``VSS`` (0.752 mV) at the
+       typical corner, with the block's M9 pins ideal, run
+       ``eighth_full_pass``
+     - measured
+     - limit of 1% given
+
+Not measured
+============
+
+* No view has been built from a routed database. The timing model check's
+  bound of 15 ps on clock to output rests on placement estimates (trial
+  ``views_trial``).
+* The slack of the paths between ``clk_core`` and ``clk_axi`` alone, and any
+  allowance for an offset between the two clock pins.
+* The insertion delay of the ``clk_axi``, ``clk_sens`` and SRAM clock pins
+  at TT and FF.
+* The coupling between the crossbar's wires on the reserved M7 tracks and
+  the block's wires.
+* Slack per port group.
+* The ``VSS`` drop of run ``eighth_full_pass`` (passed, figure not
+  recorded), the drop at SS and FF, dynamic drop and current density.
+* Power at SS and FF, leakage at high temperature, idle power, power in
+  scan shift and peak power.
+* The slack at the sensor's ``start`` pin on routed wires.
