@@ -25,6 +25,8 @@ Ports
 Every port is sampled or launched on the rising edge of its clock. Budgets are
 the external input and output delays against that clock in the functional
 mode (``func``). In the scan shift mode (``shift``) every port has 1.5 ns.
+The resets have no clock: each is bounded by a maximum delay of one core
+period from its pin into the block, as every asynchronous input is.
 
 .. list-table::
    :header-rows: 1
@@ -59,19 +61,19 @@ mode (``func``). In the scan shift mode (``shift``) every port has 1.5 ns.
      - in
      - 1
      - async
-     - 410 ps
+     - 909 ps max
      - core reset, active low
    * - ``rst_axi_n``
      - in
      - 1
      - async
-     - 410 ps
+     - 909 ps max
      - AXI reset, active low
    * - ``rst_sens_n``
      - in
      - 1
      - async
-     - 410 ps
+     - 909 ps max
      - sensor interface reset, active low
    * - ``test_mode``
      - in
