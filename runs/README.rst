@@ -183,6 +183,18 @@ sign-off's functional timing (+11.0 ps, from -62.8 ps) and took the slew
 pins at SS from 21 to 2; its database lost its wires' patch rectangles to
 the extractor and is not signed off (`eco_trial <eco_trial/record.rst>`_).
 
+The trial ``eleventh_trial`` (commit 34ec827, the clock tree stage on
+``ninth_full_pass``'s placement) fed the late SRAM clock drivers through
+taps near the root: every macro inside -30 to +20 ps at SS, register skew
+109.6 to 91.5 ps at SS on placement parasitics; two ways of moving port
+registers nearer their clock's mean made it worse and were dropped; its
+global route was stopped for memory (`eleventh_trial
+<eleventh_trial/record.rst>`_).
+
+The trial ``views_trial`` built every hand-off view and ran its check on
+``ninth_full_pass``'s placed database (`views_trial
+<views_trial/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are
@@ -213,4 +225,7 @@ Records: `first_placement <first_placement/record.rst>`_,
 `eighth_full_pass <eighth_full_pass/record.rst>`_,
 `eco_trial <eco_trial/record.rst>`_,
 `ninth_trial <ninth_trial/record.rst>`_,
-`tenth_trial <tenth_trial/record.rst>`_.
+`tenth_trial <tenth_trial/record.rst>`_,
+`ninth_full_pass <ninth_full_pass/record.rst>`_,
+`eleventh_trial <eleventh_trial/record.rst>`_,
+`views_trial <views_trial/record.rst>`_.
