@@ -156,7 +156,11 @@ First review
        13,604 hold buffers. On the tree of trial ninth_trial (placement
        parasitics, the chain set for routed wires): +42.1 ps at SS and
        +0.1 ps at FF, 4,495 hold buffers, after the scan chains were
-       ordered by leaf clock net; not routed (open until a routed run)
+       ordered by leaf clock net. On the tree of run ninth_full_pass (same
+       flow, SRAMs upright): +37.3 ps at SS and -3.4 ps at FF on placement
+       parasitics, -8.3 ps and +23.0 ps expected after routing; its routed
+       figures were not yet in when this was written (open until a routed
+       run)
    * - DR-12
      - An opaque figure measured on distinct addresses passes a design that
        stalls a same-address follower, and the blend goal alone passes 4
