@@ -158,7 +158,7 @@ First review
        +0.1 ps at FF, 4,495 hold buffers, after the scan chains were
        ordered by leaf clock net. On the tree of run ninth_full_pass (same
        flow, SRAMs upright): +37.3 ps at SS and -3.4 ps at FF on placement
-       parasitics, -8.3 ps and +23.0 ps expected after routing; its routed
+       parasitics, +8.3 ps and -23.0 ps expected after routing; its routed
        figures were not yet in when this was written (open until a routed
        run)
    * - DR-12
