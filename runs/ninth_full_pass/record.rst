@@ -78,9 +78,13 @@ mutation run at two jobs and the views' flat timing at one thread.
      - 5,064 (3,848)
      - 73 min 24 s (29 min 21 s)
      - 38.6 GB
+   * - 3 (the first repair-only iteration)
+     - 233 (141)
+     - about 35 min (16 min 24 s)
+     - 41.4 GB
 
-Iteration 3, the first repair-only one, had started when this record was
-written (03:14 UTC); the router's peak so far is 42.1 GB. Fill, the final
+Iteration 4 had started when this record was written (03:50 UTC); the
+router's peak so far is 42.1 GB. Fill, the final
 stage, the ECO, sign-off, the project's checks, the scan flush and the
 views follow in the same ``make signoff`` and were not reached. The
 iterations took 1.5 to 2.5 times as long as on ``eighth_full_pass``, which
