@@ -160,7 +160,7 @@ proc setup_path_cells {target_ps {pattern *}} {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"
-          || [get_property $pin is_clock]} {
+          || [eco_vt::port_pin $pin] || [get_property $pin is_clock]} {
         continue
       }
       set cell [get_cells -of_objects $pin]
@@ -226,6 +226,10 @@ eco_timing::report "After the threshold-voltage swaps of slew drivers (changed n
 set moved 0
 foreach corner $::env(CORNERS) {
   foreach pin_name [eco_timing::slew_pins $corner] {
+    # A port (named without an instance part) is driven by its own buffer
+    if {[string first / $pin_name] < 0} {
+      continue
+    }
     set pin [get_pins $pin_name]
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]

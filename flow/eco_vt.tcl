@@ -63,6 +63,14 @@ proc eco_vt::faster_master {master} {
   return $checked($name)
 }
 
+# Whether a pin is a top-level port's. Its name has no instance part. The
+# pin property is_clock stops OpenROAD with a segmentation fault on such a
+# pin (an output port on a setup path of run ninth_full_pass's routed
+# database), and get_pins finds no pin by a port's name.
+proc eco_vt::port_pin {pin} {
+  return [expr {[string first / [get_full_name $pin]] < 0}]
+}
+
 # Whether two master names are threshold-voltage variants of one cell
 proc eco_vt::variants {a b} {
   return [expr {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $a -> stem_a] && [regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $b -> stem_b]
@@ -119,6 +127,10 @@ proc eco_vt::repair {target_ps hold_margin_ps max_share slow max_rounds} {
       foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        # An output port ends the path: no cell to swap
+        if {[port_pin $pin]} {
           continue
         }
         set inst [get_cells -of_objects $pin]
@@ -187,7 +199,12 @@ proc eco_vt::repair_slew {slew_pins hold_margin_ps max_share max_rounds} {
     foreach corner $::env(CORNERS) {
       foreach name [$slew_pins $corner] {
         incr pins
-        set net [get_nets -quiet -of_objects [get_pins $name]]
+        # A port is named without an instance part
+        if {[string first / $name] < 0} {
+          set net [get_nets -quiet -of_objects [get_ports $name]]
+        } else {
+          set net [get_nets -quiet -of_objects [get_pins $name]]
+        }
         if {$net eq ""} {
           continue
         }
