@@ -44,7 +44,8 @@ bench-quality:
 test: model-test cases-check views-check checks-test unit bench bench-quality
 
 # Every stage from a clean checkout to the GDS, the ECO included, then the
-# full sign-off and the project's own checks and simulations on its result.
+# full sign-off and the project's own checks and simulations on its result;
+# the clock report reads sign-off's extracted parasitics.
 # The target fails when any of them fails, after running them all.
 SIGNOFF_VARIANT ?= eco
 FINAL_RESULTS = $(BUILD)/flow/results/asap7/douai_rop/$(SIGNOFF_VARIANT)
@@ -55,7 +56,9 @@ signoff: eco
 signoff-only:
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --out $(BUILD)/signoff/full -j 8 || status=1; \
-	$(MAKE) -k checks CHECKS_ODB=$(FINAL_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k checks CHECKS_ODB=$(FINAL_RESULTS)/6_final.odb CHECKS_SIGNOFF=$(BUILD)/signoff/full \
+	  CHECKS_SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef CHECKS_SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef \
+	  || status=1; \
 	$(MAKE) scan-flush SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds || status=1; \
 	exit $$status

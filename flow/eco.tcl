@@ -6,7 +6,9 @@
 # them and annotated at the slow and the fast corner each
 # (flow/eco_timing.tcl). In order:
 #
-#   1. the clk_axi balance chain is set on the extracted clock trees;
+#   1. the clk_axi balance chain is set on the extracted clock trees; the
+#      clock buffers above late port registers move to a faster threshold
+#      voltage (flow/eco_port_skew.tcl);
 #   2. setup: a delay cell of the flow's own hold repair that sits on a
 #      failing setup path (after the join of a long and a short path) is
 #      taken out, and the hold delay that it gave is put back where the
@@ -47,6 +49,8 @@ source $::env(FLOW_DIR)/eco_timing.tcl
 source $::env(FLOW_DIR)/eco_vt.tcl
 source $::env(FLOW_DIR)/hold_divergence.tcl
 source $::env(FLOW_DIR)/clock_balance.tcl
+source $::env(FLOW_DIR)/clock_port_skew.tcl
+source $::env(FLOW_DIR)/eco_port_skew.tcl
 
 set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) eq "1"}]
 
@@ -61,6 +65,10 @@ set setup_target_ps 10.0
 set hold_target_ps $::env(HOLD_SLACK_MARGIN)
 # At most this share of SLVT cells (tests/check_slvt.py)
 set slvt_limit 0.35
+# Port registers are brought to within this distance of their clock's mean
+# (sign-off's limit is 45.5 ps, 5% of the period; the ECO reads the same
+# extraction, and the margin covers what the later swaps move)
+set port_skew_target_ps 40.0
 
 # The resizer estimates the nets that it makes or changes from their
 # placement; every other net keeps its extracted parasitics
@@ -80,9 +88,10 @@ foreach inst [$block getInsts] {
 }
 
 # ECO_ROUTE=0: only changes that keep every wire, the threshold-voltage
-# swaps of steps 3 and 4; the database is then written without a detailed
+# swaps of steps 1 (port registers' clock), 3 and 4; the database is then written without a detailed
 # route, its fill and wires as they were
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"} {
+  eco_port_skew::repair $port_skew_target_ps $hold_target_ps $slvt_limit 8
   eco_vt::repair $setup_target_ps $hold_target_ps $slvt_limit slow 6
   eco_vt::repair_slew eco_timing::slew_pins $hold_target_ps $slvt_limit 3
   global_connect
@@ -139,6 +148,9 @@ if {max(abs($slow_offset), abs($fast_offset)) > $::balance_limit_ps / 2} {
   # The estimates replaced the extracted parasitics of every net
   eco_timing::extract $::env(RESULTS_DIR)/5_4_eco_balance.spef
 }
+
+# Port registers' clock, on the balanced trees
+eco_port_skew::repair $port_skew_target_ps $hold_target_ps $slvt_limit 8
 
 # Existing cells stay where they are; only new and moved cells are placed
 set locked {}

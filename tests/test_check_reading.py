@@ -53,7 +53,7 @@ def check(folder, spef=None, sdc=None, netlist=None):
 def test_views_read_clean(views):
     status, out = check(views, spef=views / "douai_rop.slow.spef")
     assert status == 0, out
-    assert "PASS  douai_rop.slow.spef annotates every driver" in out
+    assert "PASS  douai_rop.slow.spef annotates every driver with a load" in out
     status, out = check(views, sdc=views / "douai_rop.func.sdc")
     assert status == 0, out
     assert "PASS  douai_rop.func.sdc: clocks on ports, clk_core 909 ps on clk_core, clk_axi 1818 ps on clk_axi" in out
@@ -70,7 +70,7 @@ def test_spef_without_a_net_fails(views, tmp_path):
                    lambda text: re.sub(r"\*D_NET aw_qn .*?\*END\n", "", text, flags=re.S))
     status, out = check(views, spef=spef)
     assert status == 1, out
-    assert "FAIL  douai_rop.slow.spef annotates every driver: 1 unannotated" in out
+    assert "FAIL  douai_rop.slow.spef annotates every driver with a load: 1 unannotated" in out
 
 
 def test_spef_of_other_netlist_fails(views, tmp_path):
@@ -100,3 +100,13 @@ def test_netlist_with_unknown_cell_fails(views, tmp_path):
     status, out = check(views, netlist=netlist)
     assert status != 0, out
     assert "PASS  netlist links" not in out
+
+
+def test_driver_without_a_load_needs_no_parasitics(views, tmp_path):
+    """A spare tie cell's output reaches nothing, as the clock tree's dummy loads do: it is counted apart."""
+    netlist = damaged(views, tmp_path, "douai_rop.v",
+                      lambda text: text.replace("endmodule", "  TIELOx1_ASAP7_75t_R u_spare_tie (.L());\nendmodule"))
+    status, out = check(views, spef=views / "douai_rop.slow.spef", netlist=netlist)
+    assert status == 0, out
+    assert "PASS  douai_rop.slow.spef annotates every driver with a load" in out
+    assert "INFO  douai_rop.slow.spef: 1 drivers without a load, not annotated" in out

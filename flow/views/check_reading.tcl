@@ -1,6 +1,6 @@
 # Reads the hand-off netlist, one corner's SPEF and each mode's SDC as the
 # chip's timer reads them: the netlist links with the corner's Liberty, the
-# SPEF annotates every driver, and each SDC reads with every name found, gives
+# SPEF annotates every driver with a load, and each SDC reads with every name found, gives
 # each clock a port, and gives every other port a -max and a -min delay.
 #
 # sta -no_splash -exit flow/views/check_reading.tcl, with VIEWS_LIBRARIES (the
@@ -27,6 +27,25 @@ proc quietly {script} {
   return $text
 }
 
+# Whether a driver (an instance pin or an input port) reaches a load: an
+# input pin or an output port on its net
+proc has_load {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    error "check_reading: driver $name not found in the netlist"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {$net eq "" || $net eq "NULL"} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $ports] > 0}]
+}
+
 source $::env(VIEWS_LIBRARIES)
 set corner_libraries [dict create \
   slow $flow(SLOW_LIB_FILES) \
@@ -49,13 +68,38 @@ if {[info exists ::env(READ_SPEF)] && $::env(READ_SPEF) ne ""} {
   set text [quietly {read_spef $::env(READ_SPEF)}]
   report [expr {![regexp {[Ww]arning} $text]}] "[file tail $::env(READ_SPEF)] reads without a warning" \
     [lindex [split [string trim $text] \n] 0]
-  set text [quietly {report_parasitic_annotation}]
+  set text [quietly {report_parasitic_annotation -report_unannotated}]
   if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "check_reading: unread annotation report: $text"
   }
-  report [expr {$unannotated == 0 && $partial == 0}] "[file tail $::env(READ_SPEF)] annotates every driver" \
-    "$unannotated unannotated, $partial partially"
+  # A driver whose output reaches no load has no wire to annotate: the
+  # clock tree's dummy loads (clkload*, 957 on the routed database of run
+  # ninth_full_pass) and spare tie cells. Sign-off requires every loaded
+  # net annotated; those drivers are counted apart.
+  set section ""
+  set loaded {}
+  set unloaded 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section unannotated
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+      if {[has_load $driver]} {
+        lappend loaded $driver
+      } else {
+        incr unloaded
+      }
+    }
+  }
+  if {[llength $loaded] + $unloaded != $unannotated} {
+    error "check_reading: $unannotated unannotated drivers reported, [expr {[llength $loaded] + $unloaded}] read"
+  }
+  report [expr {[llength $loaded] == 0 && $partial == 0}] \
+    "[file tail $::env(READ_SPEF)] annotates every driver with a load" \
+    "[llength $loaded] unannotated[expr {[llength $loaded] ? " ([lindex $loaded 0] first)" : ""}], $partial partially"
+  puts "INFO  [file tail $::env(READ_SPEF)]: $unloaded drivers without a load, not annotated"
 }
 
 # Constraints
