@@ -45,7 +45,8 @@ test: model-test cases-check views-check checks-test unit bench bench-quality
 
 # Every stage from a clean checkout to the GDS, the ECO included, then the
 # full sign-off and the project's own checks and simulations on its result;
-# the clock report reads sign-off's extracted parasitics.
+# the clock report reads sign-off's extracted parasitics. The views' three
+# flat timing sessions (about 20 minutes each at SS) run side by side.
 # The target fails when any of them fails, after running them all.
 SIGNOFF_VARIANT ?= eco
 FINAL_RESULTS = $(BUILD)/flow/results/asap7/douai_rop/$(SIGNOFF_VARIANT)
@@ -60,7 +61,7 @@ signoff-only:
 	  CHECKS_SPEF_SS=$(BUILD)/signoff/full/parasitics/SS.spef CHECKS_SPEF_FF=$(BUILD)/signoff/full/parasitics/FF.spef \
 	  || status=1; \
 	$(MAKE) scan-flush SCAN_ODB=$(FINAL_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds || status=1; \
+	$(MAKE) -j 3 views VIEWS_ODB=$(FINAL_RESULTS)/6_final.odb VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds || status=1; \
 	exit $$status
 
 -include flow/flow.mk
