@@ -755,8 +755,18 @@ the clock pins of the registers that launch its inputs, at SS and at FF.
   window is as wide as the difference seen between SS and FF (about 16 ps)
   plus one clock buffer level.
 
-Each macro's two clock pins get one ``BUFx12f`` at the pin edge, on a net
-with the trunk's double-spacing rule. Its input is joined first to the input
+Each macro's two clock pins get one ``BUFx12f`` on a net with the trunk's
+double-spacing rule. It stands in the core's rows 5.4 um (one M5 strap
+pitch) inside the macro row's inner edge, at the pins' x, and its net runs up
+the channel to the pins. Until the commit after 40cfb46 it stood at the pin
+edge, and the legalizer put the drivers of macros whose pins face a channel
+without rows at the ends of the macro row: on the routed database of run
+``ninth_full_pass`` (detailed-route iteration 3) three of them stood
+together at the die's north edge, and sign-off's static IR drop read 2.46%
+on VDD there (limit 2%); the drivers at the channel mouths, in the first row
+beside the macros, read up to 2.05% on VSS, while cells 4 um or more from
+the macro rows read at most 0.38%. The new position has not yet been
+through a routed run. Its input is joined first to the input
 net of the leaf buffer nearest to it. The offset is then measured on
 placement parasitics at both corners; a macro outside the window moves its
 feed one tree level earlier (late) or later (early), and a move that lands
@@ -881,6 +891,17 @@ In order, each step only where a corner fails:
 
 #. the ``clk_axi`` balance chain is set on the extracted clock trees
    (``flow/clock_balance.tcl``);
+#. port registers more than 40 ps after their clock's mean (sign-off's
+   limit is 45.5 ps) get an earlier clock: the lowest clock buffer on the
+   register's clock path moves one step faster in threshold voltage, round
+   by round up the path, where every register below it stays within 40 ps
+   of the mean and no SRAM clock driver hangs below it; swaps that take
+   hold at FF under its floor are taken back (``flow/eco_port_skew.tcl``).
+   On the routed database of run ``ninth_full_pass`` (detailed-route
+   iteration 3) the step took the port registers over 40 ps at SS from 96
+   to 31 and the farthest from 77.9 to 66.3 ps with 12 swaps; the late
+   branch there feeds SRAM drivers from its fourth level, which stopped the
+   step above the leaf;
 #. a delay cell of the flow's hold repair on a failing setup path, which
    sits after the join of the long and the short path, is taken out and
    its delay put back where the short paths of its endpoints leave the long
@@ -900,8 +921,8 @@ In order, each step only where a corner fails:
    whose pins changed are routed again (with the rerun on DRT-1231 that
    the closing notes describe), and the result is extracted and reported.
 
-``ECO_ROUTE=0`` limits the stage to the swaps of steps 3 and 4, with no
-detailed route. Run ``eco_trial`` (``runs/eco_trial/record.rst``) ran it so
+``ECO_ROUTE=0`` limits the stage to the swaps of steps 2, 4 and 5, with
+no detailed route. Run ``eco_trial`` (``runs/eco_trial/record.rst``) ran it so
 on the database of ``eighth_full_pass``: 314 swaps took setup at SS from
 -62.8 ps to +10.2 ps (sign-off: +11.0 ps) and the slew pins at SS from 21
 to 2, hold unchanged; the 25 slew pins at FF stayed.
@@ -951,8 +972,19 @@ block's delay to it, so the chip's load counts as a capacitance at the
 driver, while flat timing sees the output net's resistance between the
 driver and the pin. On that trial the model was later than flat timing on
 every output, by 0.04 to 12.4 ps (12.4 at SS, 8.5 at TT, 6.4 at FF), and
-never earlier. The 15 ps bound rests on those estimates; the routed
-database has not been checked yet.
+never earlier. The 15 ps bound rests on those estimates.
+
+On the routed database of run ``ninth_full_pass`` (detailed-route
+iteration 3, sign-off's SPEF) the model came out earlier than flat timing
+on 42 to 51 of 700 output edges, by up to 6.1 ps at FF, and the check
+failed. At FF the 22 outputs of 350 more than 1 ps early all have their
+port buffer 15 um or more from the pin (the scan outputs' BUFx2 drive 52 to
+110 um of wire to the south edge); the 246 outputs whose buffer stands
+within 5 um of the pin agree within 0.55 ps. The misses go with a long wire
+between the port buffer and the pin, so the bound stays, and since the
+commit after 40cfb46 the flow puts every port buffer at its pin after
+detailed placement (``flow/detail_place_post.tcl``); that placement has not
+yet been through a routed run.
 
 The bounds lie well inside the faults that the check is there to find. A
 model written with the clock port's driving cell moves every setup and hold

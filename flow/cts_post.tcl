@@ -34,6 +34,11 @@ proc leaf_clock_buffers {block root_net_name} {
   return $leaves
 }
 
+# Registers that the tree builder left on its upper nets move to a leaf net
+# (flow/clock_upper_sinks.tcl)
+source $::env(FLOW_DIR)/clock_upper_sinks.tcl
+puts "cts_post: [move_upper_tree_registers $block] registers moved from the tree's upper nets to leaf nets"
+
 # SRAM clock pins: a driver for each macro on the register tree
 # (flow/sram_clock.tcl); its feed is balanced once the constraints are read
 source $::env(FLOW_DIR)/sram_clock.tcl

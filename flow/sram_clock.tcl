@@ -21,13 +21,14 @@
 # clock-to-output covers on most inputs; its setup of 50 ps gives up no
 # more than the window's early end.
 #
-# Each macro gets a driver at its clock pins' edge (or the nearest row),
-# sized for the two 25 fF pins and the wire up the channel, on a net with
-# double spacing. Its input is joined to a net of the register tree: first
-# the input net of the nearest leaf buffer; the offset is then measured on
-# placement parasitics, and the feed is moved one tree level earlier or
-# later (a level is one clock buffer and its wire), to the level whose
-# expected offset lies nearest the window's centre. The choice is measured
+# Each macro gets a driver in the core's rows, 5.4 um inside the macro
+# row's inner edge at its clock pins' x, sized for the two 25 fF pins and
+# the wire up the channel, on a net with double spacing. Its input is
+# joined to a net of the register tree: first the input net of the nearest
+# leaf buffer; the offset is then measured on placement parasitics, and the
+# feed is moved one tree level earlier or later (a level is one clock
+# buffer and its wire), to the level whose expected offset lies nearest the
+# window's centre. The choice is measured
 # again and printed; a macro left outside the window is reported, not
 # hidden.
 
@@ -242,7 +243,26 @@ proc sram_clock_attach {block leaf_buffers macro_pins clock} {
     foreach pin_name $pin_names {
       [$inst findITerm $pin_name] connect $clock_net
     }
-    $buffer setLocation $pin_x $pin_y
+    # The driver stands in the core's rows, one M5 strap pitch (5.4 um)
+    # inside the macro row, below a north macro or above a south one, at
+    # its pins' x. Placed at the pins themselves, the drivers of macros
+    # whose pins face a channel without rows went to the ends of the macro
+    # row, up to three together at the die's north edge, and sign-off's
+    # static IR drop there read 2.46% on VDD (limit 2%); the drivers at the
+    # channels' mouths, in the first row beside the macros, read up to
+    # 2.05% on VSS. Cells 2 to 4 um from the macro row's edge read at most
+    # 1.19%, and from 4 um on at most 0.38% (run ninth_full_pass,
+    # detailed-route iteration 3, the macro rows and the core's middle left
+    # out)
+    set box [$inst getBBox]
+    set die [$block getDieArea]
+    set inset [expr {round(5.4 * $dbu)}]
+    if {[$box yMin] + [$box yMax] > [$die yMin] + [$die yMax]} {
+      set place_y [expr {[$box yMin] - $inset}]
+    } else {
+      set place_y [expr {[$box yMax] + $inset}]
+    }
+    $buffer setLocation $pin_x $place_y
     $buffer setPlacementStatus PLACED
     assign_ndr -ndr clock_trunk -net [$clock_net getName]
     dict set drivers $inst_name [list $buffer $clock_net [list $feed_net] [$nearest getName]]

@@ -83,13 +83,155 @@ mutation run at two jobs and the views' flat timing at one thread.
      - about 35 min (16 min 24 s)
      - 41.4 GB
 
-Iteration 4 had started when this record was written (03:50 UTC); the
-router's peak so far is 42.1 GB. Fill, the final
-stage, the ECO, sign-off, the project's checks, the scan flush and the
-views follow in the same ``make signoff`` and were not reached. The
+The session that ran this route ended during iteration 4, which stopped
+the ``make signoff``; fill, the final stage, the ECO, sign-off, the
+project's checks, the scan flush and the views were not reached by it. The
 iterations took 1.5 to 2.5 times as long as on ``eighth_full_pass``, which
 ran alone; the router's run time is therefore not comparable between the
 two runs, and a routed run should have the machine to itself.
+
+The rest of the flow on the snapshot of iteration 3
+===================================================
+
+The build folder survived. A copy of it, with the scripts of commit
+473335b (the flow's stages after detailed route are unchanged from
+b3f1fe6 there), finished the snapshot of iteration 3 as it stood, with its
+233 router violations, at three threads:
+
+.. code-block:: text
+
+   make resume-snapshot DRT_SNAPSHOT=3 FLOW_CORES=3   # fill, final stage, GDS (variant base)
+   signoff run signoff/douai_rop.toml -D variant=base --out build/signoff/full -j 4
+   make -k checks ...; make scan-flush ...; make -j 3 views ...   # as make signoff-only
+   make eco-only FLOW_CORES=3                          # the ECO, variant eco, commits 0195998 and 40cfb46
+
+This is not a sign-off of the design: the router had not finished. It is
+the first time that sign-off, the project's checks, the scan flush, the
+views and the ECO ran on a database routed by the current flow, and it
+showed what each of them does there.
+
+Sign-off (variant base, before the ECO)
+---------------------------------------
+
+``SIGNOFF FAIL douai_rop (not signed off): 20 passed; failed: routing,
+ir, drc, lvs, record; open: slack, clocks, electrical``. Design, bench,
+coverage, mutants, equivalence, gate-level simulation, crossings,
+structure, constraints, exceptions, SDC, corners, parasitics, macros,
+power, placement, grid, size, RTL and goals passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Class
+     - Sign-off's figure and its cause
+   * - routing, drc, lvs
+     - The 233 violations that the router's iteration 3 left: end-of-line
+       and spacing rules on M2 to M5 and cut spacing on V3 and V4 in the
+       routing check; M4.S.1 (4), M5.S.2 (2) and V4.S.1-2-3 (1) in DRC;
+       14 shorts in LVS. A finished detailed route repairs these.
+   * - ir
+     - VDD 2.46% at ``clock_sram_buffer_5`` (115.56, 276.48 um), VSS 2.13%
+       at ``clock_sram_buffer_3`` (limit 2%). Three SRAM clock drivers
+       (BUFx16f and BUFx12f after the flow's repair) stand together at the
+       east end of the north macro row, at the die's north edge, where the
+       legalizer put drivers of macros whose pins face a channel without
+       rows. By band of distance from the macro rows' edges, the worst
+       drop was 2.05% (VSS) within 2 um, 1.19% from 2 to 4 um and at most
+       0.38% further in (the macro rows and the core's middle aside).
+   * - slack
+     - Setup -70.6 ps at SS on 353 endpoints (TNS -3.41 ns), worst
+       ``u_pipeline.stage_valid[6]`` to ``u_sram_col[1].u_macro/wdata_in[8]``;
+       one output, ``frag_ready``, -0.002 ps. Hold +4.0 ps at FF.
+   * - electrical
+     - Slew over 0.32 ns on 97 pins at SS, 70 at TT, 85 at FF; worst
+       ``_155991_/B2`` 0.517 ns.
+   * - clocks
+     - Port skew 77.9 ps at SS on ``u_frag_in.skid_q[248]`` (48 of 2,057
+       port registers over 45.5 ps), 69.3 ps at TT, 65.0 ps at FF.
+       Clock-pin slew 103.4 ps at TT on
+       ``u_pipeline.u_fwd.second_depths_q[14]`` (limit 60 ps). The late
+       registers share one branch: a fourth-level BUFx12f drives 11 loads
+       on 63.8 fF (63.8 ps at SS), and its slope makes the BUFx8 leaf
+       below it 94.6 ps.
+   * - record
+     - Cell area 17,266 um2 and wire length 1.254 m against the recorded
+       figures of ``eighth_full_pass``.
+
+The project's checks
+--------------------
+
+Utilization 57.61%, SLVT 8.62%, the reserved M7 tracks, the sensor
+keep-out, the blend ring, the supplies (0 open) and the sensor's pin drop
+(0.108%) passed. The clock report failed: the pointer macros and
+``u_sram_dep[2]`` are clocked up to +98.7 ps after their launching
+registers at FF (this run's tree has no SRAM taps), and the ``clk_axi``
+mean is +37.3 ps from ``clk_core``'s at SS before the ECO's balance. That
+report read placement estimates, since ``make signoff-only`` gave it no
+SPEF; it reads sign-off's SPEF since 40cfb46. Hold cells: 6,659.
+
+Scan flush: PASS (19,006 scan flops, the longest chain 1,348).
+
+Views
+-----
+
+The abstract, GDS, netlist and SDC checks passed on the routed database.
+Two failed:
+
+* SPEF: 973 drivers unannotated. All 973 reach no load: 957 are the clock
+  tree's dummy loads (``clkload*``) and 16 tie cells; their outputs have no
+  wire. The check now requires every driver that reaches a load to be
+  annotated and counts the others apart (40cfb46).
+* Timing model, clock to output: the model gave up to 6.1 ps (fast), 5.4 ps
+  (typical) and 4.9 ps (slow) less than flat timing on sign-off's netlist
+  and SPEF, on 42 to 51 of 700 output edges, outside the plan's -1 to
+  +15 ps. At the fast corner the 22 outputs of 350 more than 1 ps off all
+  have their port buffer 15 um or more from the pin (the scan outputs 52
+  to 110 um, a BUFx2 driving the whole wire); the 246 outputs whose buffer
+  stands within 5 um of the pin are all within 0.55 ps. Setup and hold of
+  every input matched flat timing to 0.01 ps.
+
+The ECO on this database
+------------------------
+
+The first attempt stopped with a segmentation fault: three output ports
+end setup paths under the target here, and the pin property ``is_clock``
+crashes OpenROAD on a top-level port's pin (fixed by 0195998). Then,
+ECO_ROUTE=0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ECO's own extraction)
+     - Before
+     - After (0195998)
+     - After (40cfb46, with the port-register step)
+   * - Setup at SS
+     - -70.6 ps, 355 endpoints
+     - -23.8 ps, 11 endpoints
+     - -14.3 ps, 4 endpoints
+   * - Hold at FF
+     - +4.0 ps
+     - +4.0 ps
+     - +4.9 ps
+   * - Slew pins over the limit, SS / FF
+     - 97 / 85
+     - 83 / 80
+     - 83 / 79
+   * - Port registers over 40 ps after the mean, SS
+     - 96 (farthest 77.9 ps)
+     - not measured
+     - 31 (farthest 66.3 ps)
+   * - Swaps
+     - 
+     - 2,116
+     - 1,350 (12 of them clock cells)
+
+The port-register step swaps a leaf buffer and the levels above it only
+where no SRAM clock driver hangs below; here the branch of
+``u_frag_in.skid_q[248]`` feeds SRAM drivers from its fourth level, so its
+registers came only as far as the leaf's swap took them (11.8 ps). Sign-off
+was not run on the ECO's result.
 
 What this run showed before routing
 ===================================
