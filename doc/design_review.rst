@@ -158,9 +158,11 @@ First review
        +0.1 ps at FF, 4,495 hold buffers, after the scan chains were
        ordered by leaf clock net. On the tree of run ninth_full_pass (same
        flow, SRAMs upright): +37.3 ps at SS and -3.4 ps at FF on placement
-       parasitics, +8.3 ps and -23.0 ps expected after routing; its routed
-       figures were not yet in when this was written (open until a routed
-       run)
+       parasitics, +8.3 ps and -23.0 ps expected after routing; on its
+       routed snapshot of detailed-route iteration 3 (the ECO's extraction,
+       as sign-off extracts): +13.8 ps at SS and -18.5 ps at FF (passes),
+       6,659 hold buffers. A run with a finished route and sign-off's own
+       figure is still to come
    * - DR-12
      - An opaque figure measured on distinct addresses passes a design that
        stalls a same-address follower, and the blend goal alone passes 4

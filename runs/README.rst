@@ -163,6 +163,19 @@ macros).
      - 0
      - 0 (sign-off, 79 windows)
      - 17,818 (cells, sign-off)
+   * - ``ninth_full_pass``
+     - b3f1fe6 (the ECO at 0195998 and 40cfb46)
+     - the whole flow from a clean build to detailed-route iteration 3
+       (233 violations), where the session ended; that snapshot finished
+       to the GDS and signed off as it stood (variant ``base``), then the
+       ECO on it
+     - placement -143.4; at global route -7.2; sign-off -70.6; after the
+       ECO -14.3 (the ECO's extraction)
+     - placement -5.26; at global route -0.03; sign-off -3.41
+     - at global route +9.9 ps; sign-off FF +4.0 ps
+     - 0
+     - 233 router violations; sign-off DRC 7, LVS 14 shorts
+     - 17,266 (cells, sign-off)
 
 The trial ``ninth_trial`` (commits c48ab7a to 2c77913) took the blend ring,
 the mirrored north SRAM row and the new clock tree steps to global route:
