@@ -114,7 +114,8 @@ Sign-off (variant base, before the ECO)
 ---------------------------------------
 
 ``SIGNOFF FAIL douai_rop (not signed off): 20 passed; failed: routing,
-ir, drc, lvs, record; open: slack, clocks, electrical``. Design, bench,
+ir, drc, lvs, record; open: slack, clocks, electrical`` (excerpt of the
+report by ``runs/signoff_excerpt.py``: ``signoff_snapshot3.txt``). Design, bench,
 coverage, mutants, equivalence, gate-level simulation, crossings,
 structure, constraints, exceptions, SDC, corners, parasitics, macros,
 power, placement, grid, size, RTL and goals passed.
