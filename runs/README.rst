@@ -208,6 +208,15 @@ The trial ``views_trial`` built every hand-off view and ran its check on
 ``ninth_full_pass``'s placed database (`views_trial
 <views_trial/record.rst>`_).
 
+The trial ``twelfth_trial`` (commit 9e8cd05: port buffers at their pins,
+SRAM clock drivers inside the macro rows, registers off the tree's upper
+nets) ran placement and the clock tree beside ``tenth_full_pass``'s
+detailed route: placement -145.4 ps and -5.51 ns (-143.4 ps, -5.26 ns
+without the port buffers' move), ``u_sram_col[6]`` 1.3 ps past the SRAM
+clock window at FF, port registers 266 over 30 ps after the moves with the
+farthest at 63.2 ps (50.4 ps on ``tenth_full_pass``), not yet diagnosed
+(`twelfth_trial <twelfth_trial/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are
@@ -241,4 +250,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `tenth_trial <tenth_trial/record.rst>`_,
 `ninth_full_pass <ninth_full_pass/record.rst>`_,
 `eleventh_trial <eleventh_trial/record.rst>`_,
-`views_trial <views_trial/record.rst>`_.
+`views_trial <views_trial/record.rst>`_,
+`twelfth_trial <twelfth_trial/record.rst>`_.

@@ -1,0 +1,54 @@
+=====================
+Trial twelfth_trial
+=====================
+
+Commit 9e8cd05 (port buffers at their pins after detailed placement, the
+SRAM clock drivers 5.4 um inside the macro rows, registers moved off the
+clock tree's upper nets), synthesis to the clock tree, in a worktree of its
+own at two and three threads beside the detailed route of
+``tenth_full_pass``:
+
+.. code-block:: text
+
+   make place-stage FLOW_CORES=3 FLOW_METRICS=0; make check-floorplan
+   make ... run RUN_SCRIPT=flow/report_place.tcl          # placement report
+   make ... NUM_CORES=2 do-cts                              # clock tree stage
+
+Its aim was to see that the three changes run and what they cost before a
+routed run; none of them can show its effect (IR drop, the timing model's
+clock to output, clock-pin slew) before routing and sign-off.
+
+Placement
+=========
+
+* ``detail_place_post: 337 port buffers moved to their pins, the farthest
+  by 110.0 um``; the legalizer moved cells up to 7.2 um (481.8 um in all),
+  and HPWL rose 1% (902,761 to 911,357 um).
+* The placement report: WNS -145.4 ps, TNS -5.51 ns at SS on placement
+  parasitics with ideal clocks, against -143.4 ps and -5.26 ns for the same
+  flow without the move (``tenth_full_pass``).
+* ``make check-floorplan``: every floorplan, blend ring and supply check
+  passes.
+
+Clock tree
+==========
+
+* Registers on upper nets: ``u_pipeline.u_blend.g_copy[3].read_index_q[1]``
+  and ``u_pipeline.u_fwd.second_depths_q[14]`` got a BUFx4 of their own (no
+  leaf driver of their tree within 20 um), and the port register
+  ``u_l2_req.l2_req_data_o[240]`` moved to a leaf net 7.1 um away.
+* SRAM clock offsets (the step's own measure, placement parasitics): 16 of
+  17 macros inside -30 to +20 ps at both corners; ``u_sram_col[6]`` at
+  +16.8 ps (SS) and +21.3 ps (FF), 1.3 ps past the window's end. On
+  ``tenth_full_pass``, with the drivers at the pins, every macro was inside
+  (-20.0 to +19.7 ps).
+* Port registers: 368 over 30 ps before the moves, 266 after them, the
+  farthest 63.2 ps, against 372 and 50.4 ps on ``tenth_full_pass``. Which
+  register is the farthest, and whether the upper-net move or the port
+  buffers' new places made it so, was not found in this session.
+* Leaf slew: 17 leaf drivers over 55 ps resized in the first round, 9 left
+  over 55 ps (10 and 9 on ``tenth_full_pass``).
+* ``clk_axi`` balance: 20 buffers, -36.5 ps at SS and +3.7 ps at FF before
+  routing (as on ``tenth_full_pass``).
+
+The stage's timing repair was still running when this record was written.
