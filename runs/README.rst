@@ -176,6 +176,17 @@ macros).
      - 0
      - 233 router violations; sign-off DRC 7, LVS 14 shorts
      - 17,266 (cells, sign-off)
+   * - ``tenth_full_pass``
+     - 473335b (checkout moved to 8e3a082 before any stage that the
+       change reads)
+     - the whole flow from a clean build to detailed-route iteration 0
+       (45,252 violations), then stopped for ``twelfth_trial``
+     - placement -143.4; at global route -26.7
+     - placement -5.26; at global route -2.28
+     - at global route +11.2 ps
+     - 0
+     - not reached
+     - not measured
 
 The trial ``ninth_trial`` (commits c48ab7a to 2c77913) took the blend ring,
 the mirrored north SRAM row and the new clock tree steps to global route:
@@ -251,4 +262,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `ninth_full_pass <ninth_full_pass/record.rst>`_,
 `eleventh_trial <eleventh_trial/record.rst>`_,
 `views_trial <views_trial/record.rst>`_,
+`tenth_full_pass <tenth_full_pass/record.rst>`_,
 `twelfth_trial <twelfth_trial/record.rst>`_.
