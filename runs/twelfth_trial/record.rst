@@ -43,12 +43,25 @@ Clock tree
   ``tenth_full_pass``, with the drivers at the pins, every macro was inside
   (-20.0 to +19.7 ps).
 * Port registers: 368 over 30 ps before the moves, 266 after them, the
-  farthest 63.2 ps, against 372 and 50.4 ps on ``tenth_full_pass``. Which
-  register is the farthest, and whether the upper-net move or the port
-  buffers' new places made it so, was not found in this session.
+  farthest 63.2 ps, against 372 and 50.4 ps on ``tenth_full_pass``. On the
+  saved ``4_cts.odb`` (placement parasitics, after the stage's repair) the
+  ten farthest are all ``u_l2_req`` registers at the east edge
+  (``l2_req_addr_o``, ``skid_q``), +63.1 to +63.5 ps at SS and +49 to
+  +50 ps at FF, on leaves 157 and 162 below one fourth-level BUFx12f,
+  ``clkbuf_4_5__f``; the earliest port registers lie at -31.5 ps. It is the
+  same form as the late branch of ``ninth_full_pass`` (one fourth-level
+  buffer over a far group of leaves), on another branch: the tree changed
+  with the placement, and which branch is late follows it.
 * Leaf slew: 17 leaf drivers over 55 ps resized in the first round, 9 left
   over 55 ps (10 and 9 on ``tenth_full_pass``).
 * ``clk_axi`` balance: 20 buffers, -36.5 ps at SS and +3.7 ps at FF before
   routing (as on ``tenth_full_pass``).
 
-The stage's timing repair was still running when this record was written.
+The first attempt at the stage, at two threads beside the detailed route
+of ``tenth_full_pass``, was stopped by the memory guard during its setup
+repair. It was run again at twelve threads once that route had been
+stopped (31 min 12 s, 3.0 GB), with the same tree and moves. Its repair
+inserted 61 hold buffers (1,202 on ``tenth_full_pass``): after the setup
+repair 4,526 endpoints still failed setup (3,351 on ``tenth_full_pass``),
+which held the hold repair back; the cause of the worse setup after the
+tree was not found in this session.
