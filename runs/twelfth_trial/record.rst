@@ -61,7 +61,7 @@ The first attempt at the stage, at two threads beside the detailed route
 of ``tenth_full_pass``, was stopped by the memory guard during its setup
 repair. It was run again at twelve threads once that route had been
 stopped (31 min 12 s, 3.0 GB), with the same tree and moves. Its repair
-inserted 61 hold buffers (1,202 on ``tenth_full_pass``): after the setup
-repair 4,526 endpoints still failed setup (3,351 on ``tenth_full_pass``),
-which held the hold repair back; the cause of the worse setup after the
-tree was not found in this session.
+began with 4,526 endpoints failing setup (3,351 on ``tenth_full_pass``)
+and 4,694 failing hold (4,782), and inserted 61 hold buffers in its two
+passes (1,202 and none on ``tenth_full_pass``). Why so few hold buffers,
+and why more setup misses after the tree, was not found in this session.
