@@ -63,5 +63,5 @@ repair. It was run again at twelve threads once that route had been
 stopped (31 min 12 s, 3.0 GB), with the same tree and moves. Its repair
 began with 4,526 endpoints failing setup (3,351 on ``tenth_full_pass``)
 and 4,694 failing hold (4,782), and inserted 61 hold buffers in its two
-passes (1,202 and none on ``tenth_full_pass``). Why so few hold buffers,
+passes (1,202 in the first pass on ``tenth_full_pass``). Why so few hold buffers,
 and why more setup misses after the tree, was not found in this session.
