@@ -225,8 +225,10 @@ nets) ran placement and the clock tree beside ``tenth_full_pass``'s
 detailed route: placement -145.4 ps and -5.51 ns (-143.4 ps, -5.26 ns
 without the port buffers' move), ``u_sram_col[6]`` 1.3 ps past the SRAM
 clock window at FF, port registers 266 over 30 ps after the moves with the
-farthest at 63.2 ps (50.4 ps on ``tenth_full_pass``), not yet diagnosed
-(`twelfth_trial <twelfth_trial/record.rst>`_).
+farthest at 63.2 ps (50.4 ps on ``tenth_full_pass``), all below one
+fourth-level buffer; global route 0 overflow, setup -52.2 ps and TNS
+-0.44 ns, hold +12.0 ps (-26.7 ps, -2.28 ns and +11.2 ps on
+``tenth_full_pass``) (`twelfth_trial <twelfth_trial/record.rst>`_).
 
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the

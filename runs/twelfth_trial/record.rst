@@ -65,3 +65,16 @@ began with 4,526 endpoints failing setup (3,351 on ``tenth_full_pass``)
 and 4,694 failing hold (4,782), and inserted 61 hold buffers in its two
 passes (1,202 in the first pass on ``tenth_full_pass``). Why so few hold buffers,
 and why more setup misses after the tree, was not found in this session.
+
+Global route
+============
+
+At twelve threads after the clock tree (1 h 8 min 39 s, 5.1 GB): 0
+overflow after 17 extra iterations, usage 53.3%; the setup repair began
+with 2,820 failing endpoints and the hold repair with 1,014; the post-route
+step's repair_design on the SRAM input nets left 1 pin over the slew limit
+(16 before it), and its divergence repair added 121 delay cells at the
+12 ps margin and 257 on the SRAM inputs at 20 ps. The step ended at setup
+-52.2 ps (TNS -0.44 ns) and hold +12.0 ps, against -26.7 ps (TNS -2.28 ns)
+and +11.2 ps on ``tenth_full_pass``: a worse worst path and a far smaller
+total. Its paths were not read in this session.
