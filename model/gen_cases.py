@@ -49,6 +49,15 @@ def new_case(name, seed, **cfg):
     return case
 
 
+def wait_sensor_settled(case):
+    """STATUS bit 3 reads 1 for a time after the release of a core reset, the
+    power-up reset included, and a sensor start is ignored meanwhile. Where
+    STATUS is read or a conversion started before other traffic has taken
+    that long, the run waits it out."""
+    case.comment("STATUS bit 3 settles after the release of the core reset")
+    case.wait(SENSOR_WAIT)
+
+
 def setup_surface(case, surface, clear_color, clear_depth=DEPTH_FAR, base=None, pitch=PITCH):
     case.descriptor(surface,
                     base=surface_base(surface) if base is None else base,
@@ -1116,6 +1125,7 @@ def run_axi():
     """AXI4-Lite corner cases."""
     rng = random.Random(707)
     case = new_case("axi", 707, axi_skew=1)
+    wait_sensor_settled(case)
     case.comment("AW before W")
     case.r(K.ADDR_ID)
     case.r(K.ADDR_STATUS)
@@ -1234,6 +1244,7 @@ def run_resets():
         for b, beat in enumerate(tile_to_beats(random_tile_image(rng))):
             case.l2(address + b, beat)
 
+    wait_sensor_settled(case)
     tiles = [(x, 0) for x in range(4)]
     configure()
     clear(case, 0, 0, 0, 3, 0)
@@ -1255,6 +1266,7 @@ def run_resets():
     case.r(K.ADDR_ID, free_response=True)
     case.wait(settle)
     case.wait_idle()
+    wait_sensor_settled(case)
     all_registers(case)
     flush(case)
     case.wait_idle()
@@ -1321,6 +1333,7 @@ def run_resets():
     case.release("core")
     case.r(K.ADDR_ID, free_response=True)
     case.wait(settle)
+    wait_sensor_settled(case)
     all_registers(case)
 
     # after the release: configure and run again
@@ -1337,6 +1350,7 @@ def run_resets():
     case.r(K.ADDR_ID, free_response=True)
     case.wait(settle)
     case.wait_idle()
+    wait_sensor_settled(case)
     all_registers(case)
     case.temp(0x3FE)
     case.w(K.ADDR_SENSOR_CTRL, 1)
@@ -1395,6 +1409,7 @@ def run_sensor():
     """Sensor conversions, starts while busy, sensor reset, alarm during the AXI reset,
     core reset during a conversion."""
     case = new_case("sensor", 909)
+    wait_sensor_settled(case)
     case.r(K.ADDR_SENSOR_DATA)
     case.r(K.ADDR_STATUS)
 
@@ -1517,10 +1532,14 @@ def run_sensor():
     case.r(K.ADDR_SENSOR_DATA)
     case.r(K.ADDR_STATUS)
 
+    # STATUS bit 3 reads 1 for a settle time after the release, and a start
+    # written then is ignored, so STATUS is read and the start written once
+    # that time has passed.
     case.comment("core reset clears the code; a new conversion sets it")
     case.reset("core", 10)
     case.wait(16)
     case.r(K.ADDR_SENSOR_DATA)
+    case.wait(SENSOR_WAIT)
     case.r(K.ADDR_STATUS)
     case.temp(0x246)
     case.w(K.ADDR_SENSOR_CTRL, 1)

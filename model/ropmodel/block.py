@@ -87,6 +87,14 @@ class Block:
     (beat address to 256-bit value), updated by every write request. Commands
     wait in a queue until a quad, a register read or the request list needs
     their results.
+
+    A new Block is the block just after the release of the power-up reset.
+    After the release of a core reset STATUS bit 3 reads 1 while the sensor
+    side may still start or finish a conversion for a request from before
+    the reset, and a start written meanwhile is ignored; once bit 3 has read
+    0 it stays 0 until a start is written. The model takes bit 3 as settled
+    once `elapse`, `idle` and `sensor_settle` show that enough time has
+    passed since the release.
     """
 
     def __init__(self, l2=None, flush_counts_evictions=False):
@@ -95,6 +103,7 @@ class Block:
         self.flush_counts_evictions = flush_counts_evictions
         self.temperature = 0
         self.core_held = False
+        self.quads_in = 0
         self.tiles = [cleared_tile(0, 0) for _ in range(K.TILE_SLOTS)]
         self.reset_core()
 
@@ -119,6 +128,14 @@ class Block:
         self.sensor_code = 0
         self.sensor_valid = False
         self.sensor_busy = False
+        self.sensor_settled = False
+        self.mark_release()
+
+    def mark_release(self):
+        """The core reset is released: time since the release counts from here."""
+        self.release_quads = self.quads_in
+        self.release_requests = len(self.issued)
+        self.since_release = 0
 
     def reset_axi(self):
         pass
@@ -132,7 +149,34 @@ class Block:
     def hold_core(self, held):
         if held:
             self.reset_core()
+        else:
+            self.mark_release()
         self.core_held = held
+
+    # Time since the release of the last core reset, as a lower bound
+
+    def elapse(self, cycles):
+        """At least this many more clk_core cycles have passed."""
+        if not self.core_held:
+            self.since_release += cycles
+            self.check_settled()
+
+    def idle(self, quads_only=False):
+        """Every quad presented so far has been accepted and, unless
+        quads_only, every L2 request has been accepted. The link accepts at
+        most one quad and the L2 port at most one request per cycle."""
+        if self.core_held:
+            return
+        self.drain()
+        done = self.quads_in - self.release_quads
+        if not quads_only:
+            done = max(done, len(self.issued) - self.release_requests)
+        self.since_release = max(self.since_release, done)
+        self.check_settled()
+
+    def check_settled(self):
+        if self.since_release >= K.SENSOR_SETTLE_CYCLES:
+            self.sensor_settle()
 
     # Counters
 
@@ -194,6 +238,7 @@ class Block:
     def quad(self, quad):
         # The link accepts nothing while a command is queued
         self.drain()
+        self.quads_in += 1
         self.count(K.CNT_QUADS)
         if quad.blend_en:
             self.count(K.CNT_BLENDED)
@@ -287,8 +332,13 @@ class Block:
     # Sensor
 
     def sensor_start(self):
-        if not self.sensor_busy:
+        if not self.sensor_busy and self.sensor_settled:
             self.sensor_busy = True
+
+    def sensor_settle(self):
+        """STATUS bit 3 has settled after the release of a core reset."""
+        if not self.core_held:
+            self.sensor_settled = True
 
     def sensor_complete(self):
         """A running conversion ends with the temperature code in force now."""
@@ -301,7 +351,7 @@ class Block:
 
     def status(self):
         value = 0
-        if self.sensor_busy:
+        if self.sensor_busy or not self.sensor_settled:
             value |= K.STATUS_SENSOR_BUSY
         if self.sensor_valid:
             value |= K.STATUS_SENSOR_VALID

@@ -4,10 +4,9 @@ from . import constants as K
 from .block import Block
 from .fragment import Quad
 
-# A WAIT of at least this many core cycles lets a started conversion finish.
-# The specification bounds it at 64 sensor cycles (640 ns, 704 core cycles)
-# after the start's response or the release of a reset.
-SENSOR_SETTLE_CYCLES = 1000
+# A WAIT of at least this many core cycles lets a started conversion finish,
+# and STATUS bit 3 settle after a core reset (constants.SENSOR_SETTLE_CYCLES).
+SENSOR_SETTLE_CYCLES = K.SENSOR_SETTLE_CYCLES
 
 # Registers whose read value depends on the pipeline or engines being idle
 _IDLE_READS = {K.ADDR_STATUS} | {K.counter_addr(n) for n in range(K.COUNTERS)}
@@ -138,12 +137,13 @@ class CaseWriter:
     def waitq(self):
         self.check_no_write_quad("WAITQ")
         self.emit("WAITQ")
+        self.model.idle(quads_only=True)
         self.accepted = True
 
     def wait_idle(self):
         self.check_no_write_quad("IDLE")
         self.emit("IDLE")
-        self.model.drain()
+        self.model.idle()
         if self.expect_new_requests():
             raise CaseError("queued commands left unannounced traffic")
         self.idle_line = len(self.body)
@@ -154,6 +154,7 @@ class CaseWriter:
 
     def wait(self, cycles):
         self.emit(f"WAIT {cycles}")
+        self.model.elapse(cycles)
         if cycles >= SENSOR_SETTLE_CYCLES and "sens" not in self.held:
             self.model.sensor_complete()
 
@@ -183,11 +184,19 @@ class CaseWriter:
                     raise CaseError("BASE or PITCH written after a quad or RESOLVE of the surface "
                                     "with no FLUSH between")
 
+    def check_sensor_start(self, addr, data):
+        """A start's outcome depends on timing until STATUS bit 3 has
+        settled after a core reset."""
+        if addr == K.ADDR_SENSOR_CTRL and data & 1 and not self.model.core_held \
+                and not self.model.sensor_settled:
+            raise CaseError("sensor start before STATUS bit 3 has settled after a core reset")
+
     def read_expectation(self, addr, allow_x):
         self.check_axi()
         self.check_no_write_quad("read")
         data, resp = self.model.axi_read(addr)
-        sensor_unsettled = self.model.sensor_busy
+        sensor_unsettled = self.model.sensor_busy or \
+            (addr == K.ADDR_STATUS and not self.model.sensor_settled)
         timing = (addr in _IDLE_READS and not self.idle) or \
                  (addr in _SENSOR_READS and sensor_unsettled)
         if timing and not self.model.core_held:
@@ -201,6 +210,7 @@ class CaseWriter:
         write_quad = self.write_quad_pending
         if write_quad and (addr != K.ADDR_CMD or data & 3 != K.OP_NONE):
             raise CaseError("the access after a QW quad must be a CMD write of op 0")
+        self.check_sensor_start(addr, data)
         resp = self.model.axi_write(addr, data, strb)
         self.emit(f"W {addr:03x} {data & 0xFFFFFFFF:08x} {strb:x} {resp}")
         if addr == K.ADDR_CMD and not self.model.core_held:
@@ -228,6 +238,7 @@ class CaseWriter:
     def wr(self, waddr, wdata, strb, raddr, allow_x=False):
         self.check_no_write_quad("WR")
         self.check_write(waddr)
+        self.check_sensor_start(waddr, wdata)
         bresp = self.model.axi_write(waddr, wdata, strb)
         if waddr == K.ADDR_CMD and not self.model.core_held:
             self.idle = False
@@ -421,12 +432,15 @@ def replay(text, flush_counts_evictions=False):
         elif kind == "TEMP":
             model.temperature = int(fields[1], 16)
         elif kind == "WAIT":
+            model.elapse(int(fields[1]))
             if int(fields[1]) >= SENSOR_SETTLE_CYCLES:
                 model.sensor_complete()
         elif kind == "IDLE":
-            model.drain()
+            model.idle()
             idle_requests = len(model.issued)
-        elif kind in ("WAITQ", "MEASURE", "ALARM"):
+        elif kind == "WAITQ":
+            model.idle(quads_only=True)
+        elif kind in ("MEASURE", "ALARM"):
             pass
         else:
             fail("unknown line type")

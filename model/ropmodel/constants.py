@@ -78,6 +78,13 @@ DESC_CLEAR_COLOR = 0x8
 DESC_CLEAR_DEPTH = 0xC
 DESC_RESOLVE_BASE = 0x10
 
+# Core cycles after which a started conversion has ended, and after which
+# STATUS bit 3 reads 0 following the release of a core reset when no start has
+# been written since. The specification bounds both at 64 sensor cycles
+# (640 ns, 704 core cycles) after the start's response or the release of a
+# reset.
+SENSOR_SETTLE_CYCLES = 1000
+
 RESP_OKAY = 0
 RESP_SLVERR = 2
 

@@ -277,10 +277,19 @@ def test_command_captures_surface_field():
 
 # Registers
 
+def settled_block():
+    """A block once STATUS bit 3 has settled after the power-up reset."""
+    block = Block()
+    block.elapse(K.SENSOR_SETTLE_CYCLES)
+    return block
+
+
 def test_reset_values():
     block = Block()
     assert block.axi_read(K.ADDR_ID) == (0x524F5001, 0)
     assert block.axi_read(K.ADDR_MODE) == (3, 0)
+    assert block.axi_read(K.ADDR_STATUS) == (K.STATUS_SENSOR_BUSY, 0)
+    block.elapse(K.SENSOR_SETTLE_CYCLES)
     assert block.axi_read(K.ADDR_STATUS) == (0, 0)
     assert block.axi_read(K.surface_addr(7, K.DESC_CLEAR_DEPTH)) == (0xFFFFFF, 0)
     assert block.axi_read(K.surface_addr(7, K.DESC_BASE)) == (0, 0)
@@ -418,7 +427,7 @@ def test_access_while_core_held_in_reset():
 
 
 def test_sensor_code_at_completion():
-    block = Block()
+    block = settled_block()
     block.temperature = 0x155
     block.axi_write(K.ADDR_SENSOR_CTRL, 1, 0xF)
     assert block.axi_read(K.ADDR_STATUS)[0] == K.STATUS_SENSOR_BUSY
@@ -429,7 +438,7 @@ def test_sensor_code_at_completion():
 
 
 def test_sensor_start_ignored_while_busy_and_without_bit_0():
-    block = Block()
+    block = settled_block()
     block.axi_write(K.ADDR_SENSOR_CTRL, 0xFFFFFFFE, 0xF)
     assert not block.sensor_busy
     block.temperature = 0x111
@@ -442,7 +451,7 @@ def test_sensor_start_ignored_while_busy_and_without_bit_0():
 
 
 def test_sensor_reset_restarts_pending_start():
-    block = Block()
+    block = settled_block()
     block.temperature = 0x123
     block.axi_write(K.ADDR_SENSOR_CTRL, 1, 0xF)
     block.sensor_complete()
@@ -456,7 +465,7 @@ def test_sensor_reset_restarts_pending_start():
 
 
 def test_sensor_reset_without_start_stores_nothing():
-    block = Block()
+    block = settled_block()
     block.temperature = 0x0AB
     block.reset_sens()
     block.sensor_complete()
@@ -465,10 +474,49 @@ def test_sensor_reset_without_start_stores_nothing():
 
 
 def test_core_reset_clears_sensor_data():
-    block = Block()
+    block = settled_block()
     block.temperature = 0x3FF
     block.axi_write(K.ADDR_SENSOR_CTRL, 1, 0xF)
     block.sensor_complete()
     block.reset_core()
     assert block.axi_read(K.ADDR_SENSOR_DATA)[0] == 0
+    assert block.axi_read(K.ADDR_STATUS)[0] == K.STATUS_SENSOR_BUSY
+    block.elapse(K.SENSOR_SETTLE_CYCLES)
     assert block.axi_read(K.ADDR_STATUS)[0] == 0
+
+
+def test_sensor_status_settles_after_core_reset():
+    block = settled_block()
+    block.reset_core()
+    # a start within the settle time is ignored, and the time counts only
+    # from the release
+    block.axi_write(K.ADDR_SENSOR_CTRL, 1, 0xF)
+    assert not block.sensor_busy
+    block.hold_core(True)
+    block.elapse(K.SENSOR_SETTLE_CYCLES)
+    block.hold_core(False)
+    block.elapse(K.SENSOR_SETTLE_CYCLES - 1)
+    assert block.axi_read(K.ADDR_STATUS)[0] == K.STATUS_SENSOR_BUSY
+    block.elapse(1)
+    assert block.axi_read(K.ADDR_STATUS)[0] == 0
+    block.axi_write(K.ADDR_SENSOR_CTRL, 1, 0xF)
+    assert block.axi_read(K.ADDR_STATUS)[0] == K.STATUS_SENSOR_BUSY
+    block.sensor_complete()
+    assert block.axi_read(K.ADDR_STATUS)[0] == K.STATUS_SENSOR_VALID
+
+
+def test_sensor_status_settles_with_traffic():
+    # the link takes one quad and the L2 port one request per cycle at most
+    block = make_block()
+    command(block, K.OP_CLEAR, (0, 0, 14, 0))
+    block.idle(quads_only=True)
+    assert not block.sensor_settled
+    block.idle()
+    assert len(block.requests) == 15 * 68 >= K.SENSOR_SETTLE_CYCLES
+    assert block.sensor_settled
+    block.reset_core()
+    for n in range(K.SENSOR_SETTLE_CYCLES):
+        block.quad(quad(n % 4, word=n % 16))
+    assert not block.sensor_settled
+    block.idle(quads_only=True)
+    assert block.sensor_settled

@@ -123,6 +123,18 @@ def test_writer_refuses_timing_dependent_sequences():
         case.w(K.surface_addr(0, K.DESC_BASE), 0x2000)
     with pytest.raises(CaseError):
         case.l2(0, 1)
+    # STATUS bit 3 and a start depend on timing until bit 3 has settled
+    # after the release of the power-up reset
+    with pytest.raises(CaseError):
+        case.r(K.ADDR_STATUS)
+    with pytest.raises(CaseError):
+        case.w(K.ADDR_SENSOR_CTRL, 1)
+    assert case.r(K.ADDR_SENSOR_DATA) == "00000000"
+    # the quad taken by WAITQ counts one cycle
+    case.wait(998)
+    with pytest.raises(CaseError):
+        case.w(K.ADDR_SENSOR_CTRL, 1)
+    case.wait(1)
     case.w(K.ADDR_SENSOR_CTRL, 1)
     with pytest.raises(CaseError):
         case.temp(0x100)
@@ -133,6 +145,7 @@ def test_writer_refuses_timing_dependent_sequences():
 
 def test_writer_sensor_reset_restarts_pending_start():
     case = small_writer()
+    case.wait(1000)
     case.temp(0x0C7)
     case.w(K.ADDR_SENSOR_CTRL, 1)
     case.wait(1000)
