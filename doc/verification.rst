@@ -77,7 +77,8 @@ them many times.
        edge of a CMD write, and a descriptor change after FLUSH.
      - DR-7, second review 2
    * - ``axi``
-     - Every register's reset value and access, WSTRB, unmapped addresses,
+     - Every register's reset value (STATUS once bit 3 has settled after the
+       power-up reset) and access, WSTRB, unmapped addresses,
        AW and W in either order and together, a write and a read of one
        register in the same cycle, counter reads during traffic and
        COUNTER_CLEAR against increments.
@@ -85,18 +86,47 @@ them many times.
    * - ``resets``
      - Each reset alone, asserted between edges in mid-traffic with valid
        high on every channel, an access in the first cycle after each
-       release, counters and STATUS after each reset, ``rst_axi_n`` alone
+       release, counters and STATUS after each reset (STATUS once bit 3 has
+       settled), ``rst_axi_n`` alone
        with dirty tiles and with the alarm high, AXI accesses during a core
        reset.
      - DR-6, DR-7, DR-8, DR-9, second review 4
    * - ``sensor``
      - Conversions and their codes, a start during a conversion, the first
        valid after a sensor reset, a sensor reset during a conversion, and
-       the alarm in both directions.
+       the alarm in both directions. A core reset that cuts a start short
+       (``RPULSE``): 1 or 2 cycles long, 0 to 19 cycles after the start's
+       response; and 2 to 8 cycles long, 170 to 330 cycles after a start
+       that follows a sensor reset, in steps of 2, around the end of the
+       first conversion, whose code is discarded. After each, STATUS is read
+       back to back until bit 3 reads 0 (``SIDLE``); then either 12 more
+       reads must show it 0, or a start written at once must store its code
+       (SENSOR_DATA bit 16 and STATUS bit 4). With about 11 ``clk_core``
+       cycles to a ``clk_sens`` cycle, steps of one or two cycles place the
+       reset at every phase of ``clk_sens``.
      -
 
 Three runs are left free for cases that coverage or the mutant analysis
 shows to be missing.
+
+In every run the testbench also checks that STATUS bit 3, once a read
+answered OKAY has shown it 0, reads 1 again only after a SENSOR_CTRL write
+with bit 0 = 1 has been answered OKAY. A core reset clears what it has seen,
+and an access that a core reset met is not counted. STATUS bit 3 reads 1 for
+a time after the release of every core reset, the power-up reset included,
+so the generator reads STATUS and starts a conversion after a core reset
+only once the reference model can show from ``WAIT`` lines, and from the
+quads and L2 requests taken before an ``IDLE`` or ``WAITQ``, that 1,000
+``clk_core`` cycles have passed, or after a ``SIDLE`` line.
+
+On the RTL of commit 33c9547, before the repair of the sensor status after a
+core reset, the ``sensor`` run fails at the third core reset pulse (``BENCH
+FAIL STATUS 00000008: bit 3 reads 1 after it read 0, with no start written
+since``). Each of its four parts, written alone into a case file of its own
+and run on that RTL, fails as well: the reads after the short pulses and
+after the late pulses on the bit 3 check, the starts after them on
+SENSOR_DATA reading 0. On the RTL of commit 1933f53
+the run passes.
 
 Figures
 =======

@@ -1519,14 +1519,12 @@ def run_sensor():
 
     # The sensor side still takes this conversion's code and raises its
     # acknowledge after the core has left reset, with no request pending.
-    # The code must never be stored, so the model's conversion is dropped
-    # before the reset, which the case writer otherwise refuses during a
-    # conversion. Every sensor read waits until the sensor side has finished.
+    # The code is never stored. Every sensor read waits until the sensor side
+    # has finished.
     case.comment("core reset during a conversion that ends after the release: its code is never stored")
     case.temp(0x3C5)
     case.w(K.ADDR_SENSOR_CTRL, 1)
     case.wait(40)
-    case.model.sensor_busy = False
     case.reset("core", 10)
     case.wait(SENSOR_WAIT)
     case.r(K.ADDR_SENSOR_DATA)
@@ -1546,7 +1544,54 @@ def run_sensor():
     case.wait(SENSOR_WAIT)
     case.r(K.ADDR_SENSOR_DATA)
     case.r(K.ADDR_STATUS)
+
+    sensor_status_after_core_reset(case)
     return case
+
+
+# STATUS reads after the first 0 that show bit 3 staying 0: they span more
+# than the time a request level from before a core reset takes to start a
+# conversion and show it busy (three clk_sens and two clk_core cycles)
+STAY_IDLE_READS = 12
+
+
+def sensor_status_after_core_reset(case):
+    """A core reset that cuts a start short: a pulse of one or two cycles
+    0 to 19 cycles after the start's response, and a pulse of 2 to 8 cycles
+    170 to 330 cycles after it, around the end of the first conversion after
+    a sensor reset, whose code is discarded and which the sensor side follows
+    with a new conversion. After each, STATUS is read back to back until bit
+    3 reads 0; then either STATUS is read on and bit 3 must stay 0, or a
+    start is written at once and must store its code. With about 11 clk_core
+    cycles to a clk_sens cycle, the steps of one cycle sweep the reset
+    against every phase of clk_sens."""
+    tries = []
+    for after in range(20):
+        for cycles in (1, 2):
+            for start_on_zero in (False, True):
+                tries.append((False, after, cycles, start_on_zero))
+    for index, after in enumerate(range(170, 331, 2)):
+        tries.append((True, after, 2 + index % 7, index % 2 == 1))
+
+    case.comment("core reset of 1 or 2 cycles 0 to 19 cycles after a start's response, then of 2 to 8 "
+                 "cycles 170 to 330 cycles after a start that follows a sensor reset: once STATUS bit 3 "
+                 "reads 0 it stays 0, and a start written on that 0 stores its code")
+    for number, (sensor_reset, after, cycles, start_on_zero) in enumerate(tries):
+        if sensor_reset:
+            case.reset("sens", 1)
+        case.temp(0x200 + number)
+        case.w(K.ADDR_SENSOR_CTRL, 1)
+        case.reset_pulse(after, cycles)
+        case.sensor_idle()
+        if start_on_zero:
+            case.temp(0x100 + number)
+            case.w(K.ADDR_SENSOR_CTRL, 1)
+            case.sensor_idle()
+            case.r(K.ADDR_SENSOR_DATA)
+            case.r(K.ADDR_STATUS)
+        else:
+            for _ in range(STAY_IDLE_READS):
+                case.r(K.ADDR_STATUS)
 
 
 RUNS = {

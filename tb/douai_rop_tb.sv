@@ -16,6 +16,7 @@ module douai_rop_tb;
   localparam int SENSOR_PERIOD_PS = 10000;
   localparam int SENSOR_OFFSET_PS = 3300;
   localparam int SENSOR_RESET_OFFSET_PS = 3000;
+  localparam int SENSOR_BOUND_CYCLES = 64;
   localparam int AXI_READY_PCT = 75;
 
   // Measurements
@@ -38,6 +39,8 @@ module douai_rop_tb;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_SENSOR_CTRL = 12'h020;
+  localparam int STATUS_SENSOR_BUSY = 3;
   localparam logic [31:0] ID_VALUE = 32'h524F_5001;
 
   typedef struct {
@@ -179,6 +182,7 @@ module douai_rop_tb;
   int axi_cycle = 0;
   int axi_release_cycle = 0;
   bit unchecked_after_line [int];
+  bit ends_on_response [int];
 
   // L2 slave
   bit [255:0] l2_memory [bit [31:0]];
@@ -232,6 +236,13 @@ module douai_rop_tb;
   bit axi_r_waiting = 1'b0;
   int axi_started = 0;
   int axi_start_cycle = 0;
+  realtime axi_done_time = 0.0;
+
+  // STATUS bit 3: once read 0, it stays 0 until a start is written. A core
+  // reset clears what was seen, and an access that a core reset met is not
+  // counted.
+  int core_resets = 0;
+  bit sensor_idle_seen = 1'b0;
 
   // Sensor alarm monitor
   logic alarm_seen = 1'b0;
@@ -552,6 +563,7 @@ module douai_rop_tb;
     if (axi_busy && axi_aw_done && axi_w_done && axi_ar_done && axi_b_done && axi_r_done) begin
       axi_busy = 1'b0;
       axi_completed++;
+      axi_done_time = $realtime;
     end
 
     // Second half of a skewed write
@@ -698,7 +710,9 @@ module douai_rop_tb;
   task automatic axi_access(input bit do_write, input bit [11:0] waddr, input bit [31:0] wdata, input bit [3:0] wstrb,
                             input bit do_read, input bit [11:0] raddr, input bit together, input bit polling);
     int ticket;
+    int resets_at_start;
     ticket = axi_completed + 1;
+    resets_at_start = core_resets;
     axi_request_write = do_write;
     axi_request_waddr = waddr;
     axi_request_wdata = wdata;
@@ -708,7 +722,23 @@ module douai_rop_tb;
     axi_request_together = together;
     axi_polling = polling;
     axi_start = 1'b1;
-    while (axi_completed != ticket) @(posedge clk_core);
+    // Before an RPULSE line the access ends on the edge that takes its response
+    if (ends_on_response.exists(current_line)) wait (axi_completed == ticket);
+    else while (axi_completed != ticket) @(posedge clk_core);
+    if (core_resets == resets_at_start) check_sensor_busy(do_write, waddr, wdata, do_read, raddr);
+  endtask
+
+  // STATUS bit 3 rises only on a start written after it read 0; the write of
+  // an access goes before its read
+  task automatic check_sensor_busy(input bit do_write, input bit [11:0] waddr, input bit [31:0] wdata,
+                                   input bit do_read, input bit [11:0] raddr);
+    if (do_write && waddr == ADDR_SENSOR_CTRL && wdata[0] && axi_got_bresp == RESP_OKAY) sensor_idle_seen = 1'b0;
+    if (do_read && raddr == ADDR_STATUS && axi_got_rresp == RESP_OKAY) begin
+      if (axi_got_rdata[STATUS_SENSOR_BUSY] && sensor_idle_seen) begin
+        fail($sformatf("STATUS %08h: bit 3 reads 1 after it read 0, with no start written since", axi_got_rdata));
+      end
+      if (!axi_got_rdata[STATUS_SENSOR_BUSY]) sensor_idle_seen = 1'b1;
+    end
   endtask
 
   // A response field is a digit, or x where either response is allowed
@@ -747,6 +777,20 @@ module douai_rop_tb;
     if (l2_req_valid !== 1'b0) fail("STATUS reads idle while an L2 request is still offered");
   endtask
 
+  // Read STATUS back to back until bit 3 reads 0; reads answered SLVERR are
+  // skipped. Bit 3 falls within 64 clk_sens cycles of a start's response or a
+  // reset's release, all of which come before this line.
+  task automatic wait_sensor_idle();
+    realtime limit;
+    limit = $realtime + SENSOR_BOUND_CYCLES * SENSOR_PERIOD_PS / 1000.0;
+    forever begin
+      axi_access(1'b0, '0, '0, '0, 1'b1, ADDR_STATUS, 1'b0, 1'b1);
+      if (axi_got_rresp == RESP_OKAY && !axi_got_rdata[STATUS_SENSOR_BUSY]) break;
+      if ($realtime > limit) fail($sformatf("STATUS bit 3 still reads 1 (rresp %0d) %0d clk_sens cycles after the line began",
+                                            axi_got_rresp, SENSOR_BOUND_CYCLES));
+    end
+  endtask
+
   // Resets change a fraction of a period after an edge of their clock
   task automatic after_edge(input int domain);
     if (domain == DOMAIN_CORE) @(posedge clk_core);
@@ -758,6 +802,14 @@ module douai_rop_tb;
 
   task automatic set_reset(input int domain, input logic level);
     after_edge(domain);
+    drive_reset(domain, level);
+  endtask
+
+  task automatic drive_reset(input int domain, input logic level);
+    if (domain == DOMAIN_CORE && !level) begin
+      core_resets++;
+      sensor_idle_seen = 1'b0;
+    end
     if (domain == DOMAIN_CORE) rst_core_n = level;
     if (domain == DOMAIN_AXI) rst_axi_n = level;
     if (domain == DOMAIN_SENS) rst_sens_n = level;
@@ -797,6 +849,22 @@ module douai_rop_tb;
     repeat (2) @(posedge clk_core);
     set_reset(domain, 1'b0);
     hold_presentation = 1'b0;
+  endtask
+
+  // Core reset pulse placed against the last AXI response: it falls the edge
+  // offset after the n-th clk_core rising edge after the one that took the
+  // response, and rises the edge offset after the m-th rising edge it holds
+  task automatic pulse_core_reset(input int after, input int cycles);
+    realtime fall;
+    if (!rst_core_n) fail("reset already asserted");
+    if (axi_busy || axi_start) fail("RPULSE with an AXI access open");
+    fall = axi_done_time + (after * period_ps + edge_offset_ps) / 1000.0;
+    if ($realtime > fall) fail($sformatf("RPULSE: the line begins %0.3f ns after the time it names", $realtime - fall));
+    #(fall - $realtime);
+    drive_reset(DOMAIN_CORE, 1'b0);
+    repeat (cycles) @(posedge clk_core);
+    #(edge_offset_ps * 1ps);
+    drive_reset(DOMAIN_CORE, 1'b1);
   endtask
 
   // AXI reset in mid-access: the access is presented before the reset and completes after it
@@ -890,7 +958,9 @@ module douai_rop_tb;
     bit [255:0] data;
     expect_entry_t entry;
     int last_idle_line;
+    int last_line;
     last_idle_line = 0;
+    last_line = 0;
     current_line = 0;
     while (!$feof(file)) begin
       text = "";
@@ -900,6 +970,8 @@ module douai_rop_tb;
       current_text = text;
       if (text == "") continue;
       word = first_word(text);
+      if (word == "RPULSE") ends_on_response[last_line] = 1'b1;
+      last_line = current_line;
       if (word == "CFG") begin
         apply_setting(text);
       end else if (word == "L2") begin
@@ -921,11 +993,11 @@ module douai_rop_tb;
         if (value < 1 || key.len() != 76) fail("malformed line");
       end else if (word == "IDLE") begin
         last_idle_line = current_line;
-      end else if ((word == "RESET" || word == "RHOLD") && $sscanf(text, "%s %s", word, key) == 2 && key == "core") begin
+      end else if ((word == "RESET" || word == "RHOLD" || word == "RPULSE") && $sscanf(text, "%s %s", word, key) == 2 && key == "core") begin
         unchecked_after_line[last_idle_line] = 1'b1;
       end else if (word != "WAITQ" && word != "IDLE" && word != "W" && word != "R" && word != "WR"
                    && word != "RESET" && word != "RHOLD" && word != "RRELEASE" && word != "TEMP" && word != "ALARM"
-                   && word != "WAIT" && word != "MEASURE") begin
+                   && word != "WAIT" && word != "MEASURE" && word != "SIDLE") begin
         fail($sformatf("unknown line %s", word));
       end
     end
@@ -937,6 +1009,7 @@ module douai_rop_tb;
     string name;
     string data_text;
     int value;
+    int cycles;
     string response_text;
     string read_response_text;
     bit [11:0] waddr;
@@ -1001,6 +1074,12 @@ module douai_rop_tb;
           set_reset(domain_of(name), 1'b1);
         end
       end
+      "RPULSE": begin
+        check_fields($sscanf(text, "RPULSE %s %d %d", name, value, cycles), 3);
+        if (name != "core" || value < 0 || cycles < 1) fail("malformed line");
+        pulse_core_reset(value, cycles);
+      end
+      "SIDLE": wait_sensor_idle();
       "RHOLD": begin
         check_fields($sscanf(text, "RHOLD %s", name), 1);
         if (domain_of(name) < 0) fail("malformed line");

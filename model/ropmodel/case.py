@@ -271,19 +271,14 @@ class CaseWriter:
 
     def reset(self, domain, cycles, reads_pending=False):
         """Reset one domain; with reads_pending a core reset may cut L2 reads
-        (a fill) that were requested after the last IDLE."""
+        (a fill) that were requested after the last IDLE. A core reset during
+        a conversion drops its code, and STATUS bit 3 then reads 1 until it
+        has settled."""
         if domain not in RESET_DOMAINS:
             raise CaseError(domain)
         self.check_no_write_quad("reset")
         if domain == "core":
-            if self.l2_in_progress:
-                if not reads_pending:
-                    raise CaseError("core reset while L2 traffic may be in progress")
-                self.drop_unchecked_requests()
-            if self.model.sensor_busy:
-                raise CaseError("core reset during a conversion")
-            self.model.reset_core()
-            self.core_state_lost()
+            self.core_reset(reads_pending)
         elif domain == "axi":
             self.model.reset_axi()
         else:
@@ -291,6 +286,40 @@ class CaseWriter:
         self.emit(f"RESET {domain} {cycles}")
         if domain == "sens":
             self.temperature_free = True
+
+    def core_reset(self, reads_pending):
+        if "core" in self.held:
+            raise CaseError("core")
+        if self.l2_in_progress:
+            if not reads_pending:
+                raise CaseError("core reset while L2 traffic may be in progress")
+            self.drop_unchecked_requests()
+        self.model.reset_core()
+        self.core_state_lost()
+
+    def reset_pulse(self, after, cycles):
+        """A core reset that falls after the given clk_core edge following
+        the response of the AXI access on the line before, and holds the
+        given number of rising edges."""
+        self.check_no_write_quad("reset")
+        if after < 0 or cycles < 1:
+            raise CaseError("RPULSE timing")
+        last = next((line for line in reversed(self.body) if not line.startswith("#")), "")
+        if last.split(" ")[0] not in ("W", "R", "WR"):
+            raise CaseError("RPULSE must follow an AXI access")
+        self.core_reset(False)
+        self.emit(f"RPULSE core {after} {cycles}")
+
+    def sensor_idle(self):
+        """Read STATUS back to back until bit 3 reads 0: a running conversion
+        has stored its code, and bit 3 stays 0 until the next start."""
+        self.check_axi()
+        self.check_no_write_quad("SIDLE")
+        if "core" in self.held or ("sens" in self.held and self.model.sensor_busy):
+            raise CaseError("SIDLE while STATUS bit 3 cannot fall")
+        self.emit("SIDLE")
+        self.model.sensor_settle()
+        self.model.sensor_complete()
 
     def core_state_lost(self):
         self.surfaces_used.clear()
@@ -416,6 +445,12 @@ def replay(text, flush_counts_evictions=False):
             if fields[6] != "xxxxxxxx" and data != int(fields[6], 16):
                 fail(f"rdata {data:08x}")
             checked += 1
+        elif kind == "RPULSE":
+            drop_unchecked(fail)
+            model.reset_core()
+        elif kind == "SIDLE":
+            model.sensor_settle()
+            model.sensor_complete()
         elif kind == "RESET":
             if fields[1] == "core":
                 drop_unchecked(fail)

@@ -267,3 +267,60 @@ def test_writer_quad_during_cmd_write():
     assert replay(case.text()) > 0
     with pytest.raises(CaseError):
         case.q_during_write(Quad(), 0)
+
+
+def test_writer_core_reset_pulse_after_a_start():
+    case = small_writer()
+    case.wait(1000)
+    case.temp(0x123)
+    case.w(K.ADDR_SENSOR_CTRL, 1)
+    # a core reset during a conversion drops the start
+    case.reset_pulse(0, 1)
+    assert case.text().splitlines()[-1] == "RPULSE core 0 1"
+    with pytest.raises(CaseError):
+        case.r(K.ADDR_STATUS)
+    with pytest.raises(CaseError):
+        case.w(K.ADDR_SENSOR_CTRL, 1)
+    assert case.r(K.ADDR_SENSOR_DATA) == "00000000"
+    case.temp(0x124)
+    # STATUS bit 3 has read 0: it stays 0, and a start stores its code
+    case.sensor_idle()
+    assert case.r(K.ADDR_STATUS) == "00000000"
+    case.w(K.ADDR_SENSOR_CTRL, 1)
+    with pytest.raises(CaseError):
+        case.r(K.ADDR_STATUS)
+    case.sensor_idle()
+    assert case.r(K.ADDR_SENSOR_DATA) == "00010124"
+    assert case.r(K.ADDR_STATUS) == "00000010"
+    assert replay(case.text()) > 0
+    with pytest.raises(ReplayError):
+        replay(case.text().replace("SIDLE", "WAIT 1", 1))
+
+
+def test_writer_reset_pulse_needs_an_access_before_it():
+    case = small_writer()
+    case.wait(1000)
+    with pytest.raises(CaseError):
+        case.reset_pulse(0, 1)
+    case.comment("a comment does not count")
+    case.r(K.ADDR_ID)
+    case.comment("a comment does not count")
+    case.reset_pulse(3, 2)
+    with pytest.raises(CaseError):
+        case.reset_pulse(3, 2)
+    case.w(K.ADDR_ID, 0)
+    with pytest.raises(CaseError):
+        case.reset_pulse(-1, 1)
+    with pytest.raises(CaseError):
+        case.reset_pulse(0, 0)
+
+
+def test_writer_sensor_idle_refused_while_bit_3_cannot_fall():
+    case = small_writer()
+    case.wait(1000)
+    case.w(K.ADDR_SENSOR_CTRL, 1)
+    case.hold("sens")
+    with pytest.raises(CaseError):
+        case.sensor_idle()
+    case.release("sens")
+    case.sensor_idle()
