@@ -56,7 +56,30 @@ module rop_sensor_if (
     .q_o    (sens_busy_core)
   );
 
-  assign busy_o = request | acknowledge_core | sens_busy_core;
+  // After a core reset the sensor side can still start or go on with a
+  // conversion for a request level from before it: the level takes up to
+  // three clk_sens cycles through u_request_sync and into sens_busy, and two
+  // clk_core cycles back through u_sens_busy_sync. The core side shows the
+  // sensor busy for SETTLE_CYCLES after the release, 57 ns at the plan's clock
+  // periods against 33 ns for that path, so that sens_busy_core is true once
+  // the count ends.
+  localparam int SETTLE_WIDTH = 6;
+  localparam logic [SETTLE_WIDTH-1:0] SETTLE_CYCLES = '1;
+
+  logic [SETTLE_WIDTH-1:0] settle_count;
+  logic                    settling;
+
+  assign settling = settle_count != '0;
+
+  always_ff @(posedge clk_core_i) begin
+    if (!rst_core_ni) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settling) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  assign busy_o = request | acknowledge_core | sens_busy_core | settling;
 
   // The held code is stable from before the acknowledge rises until after it falls
   always_ff @(posedge clk_core_i) begin
