@@ -895,6 +895,14 @@ def run_commands():
     for b, beat in enumerate(tile_to_beats(random_tile_image(random.Random(616)))):
         case.l2(wide_fill + b, beat)
 
+    # L2 images of the tile whose miss waits behind another miss during a
+    # descriptor write, at its address before and after the write
+    image_rng = random.Random(626)
+    for _, _, value, row in DESCRIPTOR_WRITES:
+        for address in (tile_address(HELD_BASE, PITCH, (9, row)), moved_tile_address(value, row, (9, row))):
+            for b, beat in enumerate(tile_to_beats(random_tile_image(image_rng))):
+                case.l2(address + b, beat)
+
     setup_surface(case, 0, rgba(0x01, 0x02, 0x03, 0x04), 0xFFFFFF)
     setup_surface(case, 1, rgba(0xF0, 0xE0, 0xD0, 0xC0), 0x400000)
     clear(case, 0, 0, 0, 3, 1)
@@ -995,6 +1003,12 @@ def run_commands():
     flush(case)
     case.wait_idle()
     case.cfg("l2_req_ready_pct", 100)
+
+    descriptor_rng = random.Random(636)
+    for name, offset, value, row in DESCRIPTOR_WRITES:
+        descriptor_write_behind_miss(case, descriptor_rng, name, offset, value, row)
+    name, offset, value, row = DESCRIPTOR_WRITES[0]
+    descriptor_write_behind_miss(case, descriptor_rng, name, offset, value, row, quads_after=True)
 
     flush(case)
     case.wait_idle()
@@ -1119,6 +1133,81 @@ def wide_pitch(case, rng, base):
     resolve(case, 5, 1, 2, 1, 2)
     flush(case)
     case.wait_idle()
+
+
+# Surface 0 in the descriptor write sections: BASE and PITCH before the write,
+# and the field written with its new value. PITCH only enters the address of
+# a row above 0, so its section uses row 1.
+HELD_BASE = 0x00040000
+DESCRIPTOR_WRITES = (
+    ("BASE", K.DESC_BASE, 0x00050000, 0),
+    ("PITCH", K.DESC_PITCH, 32, 1),
+)
+
+
+def tile_address(base, pitch, tile):
+    return (base + (tile[1] * pitch + tile[0]) * K.TILE_BEATS) & K.ADDR_MASK
+
+
+def moved_tile_address(value, row, tile):
+    """The tile's address after the write of its section (row 0: BASE, row 1: PITCH)."""
+    if row == 0:
+        return tile_address(value, PITCH, tile)
+    return tile_address(HELD_BASE, value, tile)
+
+
+def descriptor_write_behind_miss(case, rng, name, offset, value, row, quads_after=False):
+    """Tiles (0, row) to (7, row) of surface 0 resident and dirty, quads to
+    (8, row) and (9, row) accepted back to back, both missing, then CMD =
+    FLUSH and a write of BASE(0) or PITCH(0), as the rule of the interface
+    specification (section Commands) allows. With l2_req_ready high in 30% of
+    cycles and up to 40 idle cycles between fill beats, the miss of (8, row)
+    takes over a thousand cycles, so the quad to (9, row) still waits behind
+    it when the write is made. It was accepted before the write, so tile
+    (9, row) is filled from, and flushed to, its address under the old value,
+    and nothing goes to an address under the new value. With quads_after,
+    quads to (9, row) and (10, row) follow the write's response: they miss,
+    and the new value gives their fill and flush addresses."""
+    held = tile_address(HELD_BASE, PITCH, (9, row))
+    moved = moved_tile_address(value, row, (9, row))
+    if quads_after:
+        outcome = f"quads to (9, {row}) and (10, {row}) after the write's response fill from {moved:08x} on"
+    else:
+        outcome = f"nothing goes to {moved:08x}"
+    case.comment(f"{name}(0) written after FLUSH while the quad to tile (9, {row}) waits behind the miss "
+                 f"of (8, {row}): (9, {row}) is filled from and flushed to {held:08x}, {outcome}")
+    flush(case)
+    case.wait_idle()
+    case.descriptor(0, base=HELD_BASE, pitch=PITCH)
+    for x in range(8):
+        case.q(opaque_quad(rng, 0, (x, row), rng.randrange(16), z_func=K.Z_ALWAYS))
+    case.wait_idle()
+    start = len(case.model.requests)
+
+    case.cfg("l2_req_ready_pct", 30)
+    case.cfg("l2_fill_gap", 40)
+    case.q(opaque_quad(rng, 0, (8, row), rng.randrange(16), z_func=K.Z_ALWAYS))
+    requests = case.q(opaque_quad(rng, 0, (9, row), rng.randrange(16), z_func=K.Z_ALWAYS))
+    fill = [request.address for request in requests if not request.write]
+    if fill != list(range(held, held + K.TILE_BEATS)):
+        raise RuntimeError(f"{case.name}: tile (9, {row}) is not filled from {held:08x}")
+    flush(case)
+    case.w(K.surface_addr(0, offset), value)
+    requests = case.model.requests[start:]
+    if (1, held) not in [(request.write, request.address) for request in requests] or \
+            any(moved <= request.address < moved + K.TILE_BEATS for request in requests):
+        raise RuntimeError(f"{case.name}: tile (9, {row}) is not flushed to {held:08x} alone")
+
+    if quads_after:
+        requests = case.q(opaque_quad(rng, 0, (9, row), rng.randrange(16), z_func=K.Z_ALWAYS))
+        fill = [request.address for request in requests if not request.write]
+        if fill != list(range(moved, moved + K.TILE_BEATS)):
+            raise RuntimeError(f"{case.name}: tile (9, {row}) is not filled from {moved:08x} after the write")
+        case.q(opaque_quad(rng, 0, (10, row), rng.randrange(16), z_func=K.Z_ALWAYS))
+        flush(case)
+    case.wait_idle()
+    case.cfg("l2_req_ready_pct", 100)
+    case.cfg("l2_fill_gap", 0)
 
 
 def run_axi():

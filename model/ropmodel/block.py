@@ -3,6 +3,9 @@
 Every quad and command is carried out to completion when it is presented, in
 order. That is the block's functional result when quads and commands that meet
 on one tile or register are presented in an order the specification fixes.
+A BASE or PITCH write therefore acts on the quads presented after it, and a
+quad presented before it uses the values of its own time, even when the block
+handles its miss after the write.
 """
 
 from dataclasses import dataclass

@@ -215,6 +215,31 @@ def test_flush_then_new_base_then_quads():
     assert traffic(block, start) == reads(0x40000)
 
 
+@pytest.mark.parametrize("offset, value, row", [(K.DESC_BASE, 0x50000, 0), (K.DESC_PITCH, 9, 1)])
+def test_descriptor_write_acts_on_quads_accepted_after_it(offset, value, row):
+    """Eight dirty tiles, two missing quads, FLUSH, then a BASE or PITCH
+    write: the second quad, accepted before the write, is filled from and
+    flushed to its address under the old value, and a quad after the write
+    uses the new one."""
+    block = make_block()
+    for x in range(8):
+        block.quad(quad(x, row))
+    start = len(block.requests)
+    block.quad(quad(8, row))
+    block.quad(quad(9, row))
+    command(block, K.OP_FLUSH)
+    block.axi_write(K.surface_addr(0, offset), value, 0xF)
+    held = tile_address(9, row)
+    moved = value + 9 * 68 if offset == K.DESC_BASE else BASE + (row * value + 9) * 68
+    fills = [request.address for request in block.requests[start:] if not request.write]
+    assert fills == [address for _, address in reads(tile_address(8, row)) + reads(held)]
+    assert (1, held) in traffic(block, start)
+    assert all(address not in range(moved, moved + 68) for _, address in traffic(block, start))
+    start = len(block.requests)
+    block.quad(quad(9, row))
+    assert traffic(block, start) == reads(moved)
+
+
 def test_resolve_non_resident_tile():
     block = make_block(clear_color=0x01020304)
     tile = cleared_tile(0, 0)
