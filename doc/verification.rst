@@ -74,7 +74,13 @@ them many times.
        FLUSH, RESOLVE of non-resident tiles and of all-unknown pixels, every
        reciprocal, a full queue, register writes between queued commands,
        commands against quads before and after, a quad presented on each
-       edge of a CMD write, and a descriptor change after FLUSH.
+       edge of a CMD write, and a descriptor change after FLUSH. Three
+       sections write BASE or PITCH after FLUSH while a quad accepted before
+       the write still waits behind another quad's miss, with
+       ``l2_req_ready`` high in 30% of cycles and up to 40 idle cycles
+       between fill beats. That quad's tile must be filled from and flushed
+       to its address under the old value, with no request at the new one,
+       and quads sent after the write's response must use the new value.
      - DR-7, second review 2
    * - ``axi``
      - Every register's reset value (STATUS once bit 3 has settled after the
