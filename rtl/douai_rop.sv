@@ -98,14 +98,19 @@ module douai_rop
   quad_t quad;
   logic  quad_ready;
   logic  accept_enable;
+  logic  descriptor_wait;
+  logic  link_enable;
   logic  frag_ready_reg;
   logic  quad_accepted;
   logic  quad_accepted_blended;
 
+  // Commands and descriptor writes close the link
+  assign link_enable = accept_enable & ~descriptor_wait;
+
   rop_frag_in u_frag_in (
     .clk_i            (clk_core),
     .rst_ni           (core_rst_n),
-    .accept_enable_i  (accept_enable),
+    .accept_enable_i  (link_enable),
     .frag_valid_i     (frag_valid),
     .frag_ready_o     (frag_ready_reg),
     .frag_data_i      (frag_data),
@@ -451,6 +456,7 @@ module douai_rop
     .ack_resp_o          (axi_ack_resp),
     .mode_o              (mode),
     .surfaces_o          (surfaces),
+    .descriptor_wait_o   (descriptor_wait),
     .command_valid_o     (command_valid),
     .command_o           (command),
     .command_done_i      (command_done),

@@ -2,7 +2,10 @@
 // performed once, and answered with an acknowledge level that stays up until
 // the request falls (four-phase). A write to CMD captures the command with
 // the rectangle and its surface descriptor into a four-entry queue; while the
-// queue is full the acknowledge is held back until the head is done.
+// queue is full the acknowledge is held back until the head is done. A write
+// to a surface descriptor closes the fragment link and is performed once every
+// quad accepted before it has been written, so that each quad's miss uses the
+// descriptor of the time the quad was accepted.
 module rop_regs
   import rop_pkg::*;
 (
@@ -20,6 +23,7 @@ module rop_regs
 
   output mode_t                     mode_o,
   output surface_t [SURFACES-1:0]   surfaces_o,
+  output logic                      descriptor_wait_o,
   output logic                      command_valid_o,
   output command_t                  command_o,
   input  logic                      command_done_i,
@@ -129,7 +133,23 @@ module rop_regs
   logic enqueue;
   logic dequeue;
 
-  assign perform = request & ~ack_o & ~(request_write & hit_cmd & queue_full);
+  // A descriptor write waits for one edge with the link closed, then until
+  // the quads accepted before it are written
+  logic descriptor_wait;
+  logic link_closed_q;
+
+  assign descriptor_wait = request & request_write & hit_surface & ~ack_o;
+  assign descriptor_wait_o = descriptor_wait;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      link_closed_q <= 1'b0;
+    end else begin
+      link_closed_q <= descriptor_wait;
+    end
+  end
+
+  assign perform = request & ~ack_o & ~(request_write & hit_cmd & queue_full) & ~(descriptor_wait & (~link_closed_q | busy_i));
   assign perform_write = perform & request_write;
   assign enqueue = perform_write & hit_cmd;
   assign dequeue = command_done_i & command_valid_o;
