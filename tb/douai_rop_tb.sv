@@ -184,6 +184,15 @@ module douai_rop_tb;
   bit unchecked_after_line [int];
   bit ends_on_response [int];
 
+  // Reset pulses that hold no clock edge, and core resets that cut an AXI access
+  bit frag_hold_through_reset = 1'b0;
+  bit cut_armed = 1'b0;
+  bit cut_running = 1'b0;
+  int cut_w_edge = 0;
+  int cut_fall_edge = 0;
+  int cut_offset_ps = 0;
+  int cut_low_cycles = 0;
+
   // L2 slave
   bit [255:0] l2_memory [bit [31:0]];
   expect_entry_t expect_queue[$];
@@ -208,6 +217,7 @@ module douai_rop_tb;
   bit axi_request_write = 1'b0;
   bit axi_request_read = 1'b0;
   bit axi_request_together = 1'b0;
+  int axi_request_w_edge = -1;
   bit [11:0] axi_request_waddr = '0;
   bit [31:0] axi_request_wdata = '0;
   bit [3:0] axi_request_wstrb = '0;
@@ -220,7 +230,7 @@ module douai_rop_tb;
   bit axi_b_done = 1'b0;
   bit axi_r_done = 1'b0;
   bit axi_aw_delayed = 1'b0;
-  bit axi_w_delayed = 1'b0;
+  int axi_w_wait = 0;
   bit [1:0] axi_got_bresp = '0;
   bit [31:0] axi_got_rdata = '0;
   bit [1:0] axi_got_rresp = '0;
@@ -387,6 +397,7 @@ module douai_rop_tb;
     quad_entry_t entry;
     entry = frag_queue.pop_front();
     frag_presenting = 1'b0;
+    frag_hold_through_reset = 1'b0;
     quads_accepted++;
     last_accept_cycle = cycle;
     progress_cycle = cycle;
@@ -567,9 +578,9 @@ module douai_rop_tb;
     end
 
     // Second half of a skewed write
-    if (axi_busy && axi_w_delayed) begin
-      axi_w_delayed = 1'b0;
-      s_axi_wvalid <= 1'b1;
+    if (axi_busy && axi_w_wait > 0) begin
+      axi_w_wait--;
+      if (axi_w_wait == 0) s_axi_wvalid <= 1'b1;
     end
     if (axi_busy && axi_aw_delayed) begin
       axi_aw_delayed = 1'b0;
@@ -591,12 +602,16 @@ module douai_rop_tb;
         s_axi_awaddr <= axi_request_waddr;
         s_axi_wdata <= axi_request_wdata;
         s_axi_wstrb <= axi_request_wstrb;
-        if (axi_request_together || axi_skew == 0) begin
+        if (axi_request_w_edge > 0) begin
+          // W on the given clk_axi edge after AW (CUT)
+          s_axi_awvalid <= 1'b1;
+          axi_w_wait = axi_request_w_edge;
+        end else if (axi_request_together || axi_skew == 0 || axi_request_w_edge == 0) begin
           s_axi_awvalid <= 1'b1;
           s_axi_wvalid <= 1'b1;
         end else if (axi_skew == 1) begin
           s_axi_awvalid <= 1'b1;
-          axi_w_delayed = 1'b1;
+          axi_w_wait = 1;
         end else begin
           s_axi_wvalid <= 1'b1;
           axi_aw_delayed = 1'b1;
@@ -640,8 +655,9 @@ module douai_rop_tb;
       fill_gap_left = 0;
     end
 
-    // Quads not accepted before a core reset are withdrawn, so the traffic after it does not depend on timing
-    if (core_reset_at_edge && !core_reset_before && frag_queue.size() > 0) begin
+    // Quads not accepted before a core reset are withdrawn, so the traffic after it does not depend on timing;
+    // the quad of a PULSE core line is held through the pulse
+    if (core_reset_at_edge && !core_reset_before && frag_queue.size() > 0 && !frag_hold_through_reset) begin
       $display("RESET core: %0d queued quads withdrawn at cycle %0d", frag_queue.size(), cycle);
       frag_queue.delete();
       frag_presenting = 1'b0;
@@ -805,6 +821,9 @@ module douai_rop_tb;
     drive_reset(domain, level);
   endtask
 
+  // Drive a reset input now. Every release starts the check that no port of
+  // the domain transfers on the first four edges after it (rst_sens_n gates
+  // no port: clk_sens has none)
   task automatic drive_reset(input int domain, input logic level);
     if (domain == DOMAIN_CORE && !level) begin
       core_resets++;
@@ -898,6 +917,154 @@ module douai_rop_tb;
     check_read_response(core_in_reset ? "00000000" : "524f5001", core_in_reset ? "2" : "0");
   endtask
 
+  function automatic int domain_period_ps(input int domain);
+    if (domain == DOMAIN_CORE) return period_ps;
+    if (domain == DOMAIN_AXI) return 2 * period_ps;
+    return SENSOR_PERIOD_PS;
+  endfunction
+
+  // A reset pulse that holds no rising edge of its clock: it falls offset_ps
+  // after the edge just passed and rises width_ps later
+  task automatic pulse_reset(input int domain, input int offset_ps, input int width_ps);
+    #(offset_ps * 1ps);
+    drive_reset(domain, 1'b0);
+    #(width_ps * 1ps);
+    drive_reset(domain, 1'b1);
+  endtask
+
+  // PULSE <domain> <offset ps> <width ps> [traffic]: a reset pulse that holds
+  // no rising edge of the domain's clock, after the next rising edge or after
+  // the edge on which the held traffic is presented. Its release is checked
+  // as every other: no port transfers on the first four edges after it.
+  //
+  // PULSE core with a quad: the quad is presented on the clk_core edge that
+  // the offset counts from, held through the pulse and never withdrawn
+  task automatic pulse_core_with_quad(input bit [303:0] quad, input int offset_ps, input int width_ps);
+    quad_entry_t entry;
+    if (frag_queue.size() != 0) fail("PULSE core with a quad while quads are queued");
+    entry.data = quad;
+    entry.kind = MEASURE_NONE;
+    entry.line = current_line;
+    entry.after_axi = 0;
+    entry.axi_ticket = 0;
+    hold_presentation = 1'b1;
+    frag_hold_through_reset = 1'b1;
+    frag_queue.push_back(entry);
+    wait (frag_presenting);
+    hold_presentation = 1'b0;
+    pulse_reset(DOMAIN_CORE, offset_ps, width_ps);
+  endtask
+
+  // PULSE axi with a write: AW and W are presented together on the clk_axi
+  // edge that the offset counts from and held through the pulse
+  task automatic pulse_axi_with_write(input bit [11:0] waddr, input bit [31:0] wdata, input bit [3:0] wstrb,
+                                      input string response_text, input int offset_ps, input int width_ps);
+    int ticket;
+    if (axi_busy || axi_start) fail("PULSE axi while an AXI access is open");
+    ticket = axi_completed + 1;
+    axi_request_write = 1'b1;
+    axi_request_waddr = waddr;
+    axi_request_wdata = wdata;
+    axi_request_wstrb = wstrb;
+    axi_request_read = 1'b0;
+    axi_request_together = 1'b1;
+    axi_polling = 1'b0;
+    axi_start = 1'b1;
+    wait (axi_busy);
+    pulse_reset(DOMAIN_AXI, offset_ps, width_ps);
+    while (axi_completed != ticket) @(posedge clk_core);
+    if (axi_aw_cycle - axi_release_cycle > RELEASE_ACCEPT_EDGES || axi_w_cycle - axi_release_cycle > RELEASE_ACCEPT_EDGES) begin
+      fail($sformatf("the write held through the AXI reset pulse was accepted on edges %0d and %0d (AW, W) after the release",
+                     axi_aw_cycle - axi_release_cycle, axi_w_cycle - axi_release_cycle));
+    end
+    check_write_response(response_text);
+  endtask
+
+  task automatic run_pulse(input string text);
+    string name;
+    string field0;
+    string field1;
+    string field2;
+    string field3;
+    int fields;
+    int domain;
+    int offset_ps;
+    int width_ps;
+    bit [303:0] quad;
+    bit [11:0] waddr;
+    bit [31:0] wdata;
+    bit [3:0] wstrb;
+    // Fields after the word PULSE (Verilator's $sscanf gives -1 when the text ends before the format)
+    fields = word_count(text) - 1;
+    if (fields == 3) check_fields($sscanf(text, "PULSE %s %d %d", name, offset_ps, width_ps), 3);
+    else if (fields == 4) check_fields($sscanf(text, "PULSE %s %d %d %s", name, offset_ps, width_ps, field0), 4);
+    else if (fields == 7) check_fields($sscanf(text, "PULSE %s %d %d %s %s %s %s", name, offset_ps, width_ps, field0, field1, field2, field3), 7);
+    else fail("malformed line");
+    domain = domain_of(name);
+    if (domain < 0 || offset_ps < 1 || width_ps < 1) fail("malformed line");
+    if (offset_ps + width_ps >= domain_period_ps(domain)) fail("malformed line: the pulse holds a rising edge of its clock");
+    if (!reset_level(domain)) fail("reset already asserted");
+    if (domain == DOMAIN_CORE && fields == 4) begin
+      if (field0.len() != 76) fail("malformed line");
+      check_fields($sscanf(field0, "%h", quad), 1);
+      pulse_core_with_quad(quad, offset_ps, width_ps);
+    end else if (domain == DOMAIN_AXI && fields == 7) begin
+      check_fields($sscanf(field0, "%h", waddr), 1);
+      check_fields($sscanf(field1, "%h", wdata), 1);
+      check_fields($sscanf(field2, "%h", wstrb), 1);
+      pulse_axi_with_write(waddr, wdata, wstrb, field3, offset_ps, width_ps);
+    end else if (fields == 3) begin
+      if (domain == DOMAIN_CORE) @(posedge clk_core);
+      if (domain == DOMAIN_AXI) @(posedge clk_axi);
+      if (domain == DOMAIN_SENS) @(posedge clk_sens);
+      pulse_reset(domain, offset_ps, width_ps);
+    end else begin
+      fail("malformed line");
+    end
+    // The line ends after the fourth edge after the release, so that a port
+    // that transfers early fails on this line
+    while (core_quiet_edges > 0 || axi_quiet_edges > 0) @(posedge clk_core);
+  endtask
+
+  // CUT: a core reset during the AXI access of the next line. The access's
+  // AW (and AR) are presented on clk_axi edge E0 and W on the cut_w_edge-th
+  // clk_axi edge after it; rst_core_n falls cut_offset_ps after the
+  // cut_fall_edge-th clk_core edge after E0 and rises cut_offset_ps after the
+  // cut_low_cycles-th clk_core edge after that. The access must be in
+  // progress (AW taken) when the reset falls.
+  task automatic cut_core_reset();
+    wait (axi_busy);
+    repeat (cut_fall_edge) @(posedge clk_core);
+    #(cut_offset_ps * 1ps);
+    if (!axi_aw_done) fail("CUT: AW not yet taken when rst_core_n falls");
+    $display("CUT: rst_core_n falls at clk_core cycle %0d with AW %0d W %0d AR %0d taken, low for %0d cycles",
+             cycle, axi_aw_done, axi_w_done, axi_request_read && axi_ar_done, cut_low_cycles);
+    drive_reset(DOMAIN_CORE, 1'b0);
+    repeat (cut_low_cycles) @(posedge clk_core);
+    #(cut_offset_ps * 1ps);
+    drive_reset(DOMAIN_CORE, 1'b1);
+    cut_running = 1'b0;
+  endtask
+
+  task automatic start_cut();
+    if (!cut_armed) return;
+    if (!rst_core_n) fail("CUT while rst_core_n is asserted");
+    cut_armed = 1'b0;
+    cut_running = 1'b1;
+    axi_request_w_edge = cut_w_edge;
+    fork
+      cut_core_reset();
+    join_none
+  endtask
+
+  task automatic finish_cut(input bit was_cut);
+    if (!was_cut) return;
+    axi_request_w_edge = -1;
+    wait (!cut_running);
+    if (axi_request_read) $display("CUT: BRESP %0d, RRESP %0d", axi_got_bresp, axi_got_rresp);
+    else $display("CUT: BRESP %0d", axi_got_bresp);
+  endtask
+
   function automatic int domain_of(input string name);
     if (name == "core") return DOMAIN_CORE;
     if (name == "axi") return DOMAIN_AXI;
@@ -917,6 +1084,15 @@ module douai_rop_tb;
     end
     while (length > 0 && (text[length - 1] == " " || text[length - 1] == "\n" || text[length - 1] == "\r" || text[length - 1] == "\t")) length--;
     return (length == 0) ? "" : text.substr(0, length - 1);
+  endfunction
+
+  function automatic int word_count(input string text);
+    int count;
+    count = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] != " " && (i == 0 || text[i - 1] == " ")) count++;
+    end
+    return count;
   endfunction
 
   function automatic string first_word(input string text);
@@ -997,7 +1173,7 @@ module douai_rop_tb;
         unchecked_after_line[last_idle_line] = 1'b1;
       end else if (word != "WAITQ" && word != "IDLE" && word != "W" && word != "R" && word != "WR"
                    && word != "RESET" && word != "RHOLD" && word != "RRELEASE" && word != "TEMP" && word != "ALARM"
-                   && word != "WAIT" && word != "MEASURE" && word != "SIDLE") begin
+                   && word != "WAIT" && word != "MEASURE" && word != "SIDLE" && word != "PULSE" && word != "CUT") begin
         fail($sformatf("unknown line %s", word));
       end
     end
@@ -1017,8 +1193,10 @@ module douai_rop_tb;
     bit [3:0] wstrb;
     bit [11:0] raddr;
     bit [303:0] quad;
+    bit was_cut;
     quad_entry_t entry;
     word = first_word(text);
+    if (cut_armed && word != "W" && word != "WR") fail("a CUT line must be followed by a W or WR line");
     case (word)
       "CFG": apply_setting(text);
       "Q": begin
@@ -1049,7 +1227,10 @@ module douai_rop_tb;
       end
       "W": begin
         check_fields($sscanf(text, "W %h %h %h %s", waddr, wdata, wstrb, response_text), 4);
+        was_cut = cut_armed;
+        start_cut();
         axi_access(1'b1, waddr, wdata, wstrb, 1'b0, '0, 1'b0, 1'b0);
+        finish_cut(was_cut);
         check_write_response(response_text);
       end
       "R": begin
@@ -1059,7 +1240,10 @@ module douai_rop_tb;
       end
       "WR": begin
         check_fields($sscanf(text, "WR %h %h %h %s %h %s %s", waddr, wdata, wstrb, response_text, raddr, data_text, read_response_text), 7);
+        was_cut = cut_armed;
+        start_cut();
         axi_access(1'b1, waddr, wdata, wstrb, 1'b1, raddr, 1'b1, 1'b0);
+        finish_cut(was_cut);
         check_write_response(response_text);
         check_read_response(data_text, read_response_text);
       end
@@ -1080,6 +1264,14 @@ module douai_rop_tb;
         pulse_core_reset(value, cycles);
       end
       "SIDLE": wait_sensor_idle();
+      "PULSE": run_pulse(text);
+      "CUT": begin
+        check_fields($sscanf(text, "CUT %d %d %d %d", cut_w_edge, cut_fall_edge, cut_offset_ps, cut_low_cycles), 4);
+        if (cut_w_edge < 0 || cut_fall_edge < 0 || cut_offset_ps < 1 || cut_offset_ps >= period_ps || cut_low_cycles < 1) begin
+          fail("malformed line");
+        end
+        cut_armed = 1'b1;
+      end
       "RHOLD": begin
         check_fields($sscanf(text, "RHOLD %s", name), 1);
         if (domain_of(name) < 0) fail("malformed line");
@@ -1164,6 +1356,7 @@ module douai_rop_tb;
     end
     $fclose(file);
     current_text = "(end of case)";
+    if (cut_armed) fail("a CUT line must be followed by a W or WR line");
 
     // Drain
     measure_kind = MEASURE_NONE;

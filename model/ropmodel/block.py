@@ -149,6 +149,13 @@ class Block:
         # that it starts after the release.
         pass
 
+    def axi_write_cut(self, addr, data, strb):
+        """bresp of a write in progress when rst_core_n falls that the core
+        has not performed: answered SLVERR and never performed. The core is
+        reset."""
+        self.reset_core()
+        return K.RESP_SLVERR
+
     def hold_core(self, held):
         if held:
             self.reset_core()

@@ -14,6 +14,9 @@ _SENSOR_READS = {K.ADDR_STATUS, K.ADDR_SENSOR_DATA}
 
 RESET_DOMAINS = ("core", "axi", "sens")
 
+# Clock periods of the testbench, for reset pulses that hold no rising edge
+CLOCK_PERIOD_PS = {"core": 909, "axi": 1818, "sens": 10000}
+
 
 class CaseError(Exception):
     pass
@@ -321,6 +324,109 @@ class CaseWriter:
         self.model.sensor_settle()
         self.model.sensor_complete()
 
+    def pulse(self, domain, offset_ps, width_ps, quad=None, write=None):
+        """A reset pulse that holds no rising edge of its clock: it falls
+        offset_ps after a rising edge and rises width_ps later. For core, a
+        quad presented on that edge and held through the pulse is accepted
+        after the release and carried out on the reset state. For axi, a
+        write (address, data) presented with AW and W together on that edge
+        and held through the pulse is performed after the release."""
+        if domain not in RESET_DOMAINS or domain in self.held:
+            raise CaseError(domain)
+        if not (0 < offset_ps and 0 < width_ps and offset_ps + width_ps < CLOCK_PERIOD_PS[domain]):
+            raise CaseError("the pulse must hold no rising edge of its clock")
+        if (quad is not None and domain != "core") or (write is not None and domain != "axi"):
+            raise CaseError("traffic held through a pulse of another domain")
+        self.check_no_write_quad("reset")
+        fields = f"PULSE {domain} {offset_ps} {width_ps}"
+        if domain == "core":
+            if self.l2_in_progress or not self.accepted:
+                raise CaseError("core reset pulse while L2 traffic may be in progress")
+            if self.model.sensor_busy:
+                raise CaseError("core reset during a conversion")
+            self.model.reset_core()
+            self.core_state_lost()
+            if quad is None:
+                self.emit(fields)
+                return []
+            self.emit(f"{fields} {quad.hex()}")
+            self.model.quad(quad)
+            self.surfaces_used.add(quad.surface)
+            self.quads += 1
+            self.blended += quad.blend_en
+            self.idle = False
+            self.accepted = False
+            return self.expect_new_requests()
+        if domain == "axi":
+            self.model.reset_axi()
+            if write is None:
+                self.emit(fields)
+                return None
+            addr, data = write
+            self.check_write(addr)
+            if addr == K.ADDR_CMD:
+                raise CaseError("a CMD write held through a pulse")
+            resp = self.model.axi_write(addr, data, 0xF)
+            self.emit(f"{fields} {addr:03x} {data & 0xFFFFFFFF:08x} f {resp}")
+            self.expect_new_requests()
+            return resp
+        self.sensor_reset()
+        self.emit(fields)
+        return None
+
+    def cut(self, w_edge, fall_edge, offset_ps, low_cycles, addr, data, read_addr=None, read_behind=False):
+        """A core reset during an AXI write that the core has not performed
+        when the reset falls: the write is answered SLVERR and never
+        performed. Its AW, with the AR of read_addr if given, is presented
+        on a clk_axi edge E0 and its W on the w_edge-th clk_axi edge after
+        E0. rst_core_n falls offset_ps after the fall_edge-th clk_core edge
+        after E0 and rises offset_ps after the low_cycles-th clk_core edge
+        after that. The read's response is left free, and its data is
+        checked when it is OKAY.
+
+        The caller places the reset so that the core cannot have performed
+        the write before it: either the W comes after the release, or the
+        read is held before the W completes the write, so that the slave
+        serves the read first, and the reset falls before that read's
+        response.
+
+        With read_behind, AW, W and AR are presented together, so that the
+        slave serves the write first and holds the read behind it, and the
+        caller places the reset before the write's response. The read is
+        then answered SLVERR with data 0. The write's response is left free:
+        a write that the core performed is reset with the rest of the core,
+        so a MODE or RECT_MIN write leaves the same state either way."""
+        if "core" in self.held or "axi" in self.held:
+            raise CaseError("CUT while a reset is held")
+        if w_edge < 0 or fall_edge < 0 or low_cycles < 1:
+            raise CaseError("CUT timing")
+        if not 0 < offset_ps < CLOCK_PERIOD_PS["core"]:
+            raise CaseError("CUT offset")
+        self.check_no_write_quad("CUT")
+        if not self.idle or self.l2_in_progress:
+            raise CaseError("CUT while not idle")
+        if self.model.sensor_busy:
+            raise CaseError("core reset during a conversion")
+        self.check_write(addr)
+        if read_behind and (read_addr is None or w_edge != 0 or addr == K.ADDR_CMD):
+            raise CaseError("a read held behind a write needs AW, W and AR together and no command")
+        self.emit(f"CUT {w_edge} {fall_edge} {offset_ps} {low_cycles}")
+        if read_behind:
+            self.read_expectation(read_addr, False)
+            self.model.axi_write_cut(addr, data, 0xF)
+            self.emit(f"WR {addr:03x} {data & 0xFFFFFFFF:08x} f x {read_addr:03x} 00000000 {K.RESP_SLVERR}")
+            self.core_state_lost()
+            return None
+        if read_addr is None:
+            bresp = self.model.axi_write_cut(addr, data, 0xF)
+            self.emit(f"W {addr:03x} {data & 0xFFFFFFFF:08x} f {bresp}")
+        else:
+            rdata, _ = self.read_expectation(read_addr, False)
+            bresp = self.model.axi_write_cut(addr, data, 0xF)
+            self.emit(f"WR {addr:03x} {data & 0xFFFFFFFF:08x} f {bresp} {read_addr:03x} {rdata} x")
+        self.core_state_lost()
+        return bresp
+
     def core_state_lost(self):
         self.surfaces_used.clear()
         self.idle = True
@@ -396,6 +502,7 @@ def replay(text, flush_counts_evictions=False):
     checked = 0
     traffic = False
     idle_requests = 0
+    cut = False
 
     def drop_unchecked(fail):
         model.drain()
@@ -419,12 +526,44 @@ def replay(text, flush_counts_evictions=False):
             model.l2[int(fields[1], 16)] = int(fields[2], 16)
             continue
         traffic = True
+        if cut and kind not in ("W", "WR"):
+            fail("a CUT line must be followed by a W or WR line")
         if kind == "EXPECT":
             expected.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16)))
         elif kind == "Q":
             model.quad(Quad.from_hex(fields[1]))
         elif kind == "QW":
             model.quad(Quad.from_hex(fields[2]))
+        elif kind == "W" and cut:
+            # A write that a core reset meets before the core performs it
+            drop_unchecked(fail)
+            resp = model.axi_write_cut(int(fields[1], 16), int(fields[2], 16), int(fields[3], 16))
+            if resp != int(fields[4]):
+                fail(f"bresp {resp}")
+            cut = False
+            checked += 1
+        elif kind == "WR" and cut and fields[4] == "x":
+            # The read held behind the write is answered SLVERR; the write is
+            # reset with the core whether it was performed or not
+            drop_unchecked(fail)
+            if int(fields[1], 16) == K.ADDR_CMD:
+                fail("a command whose response is free")
+            model.axi_write_cut(int(fields[1], 16), int(fields[2], 16), int(fields[3], 16))
+            if fields[6] != "00000000" or fields[7] != str(K.RESP_SLVERR):
+                fail("response")
+            cut = False
+            checked += 1
+        elif kind == "WR" and cut:
+            # The read is served before the reset or answered SLVERR
+            drop_unchecked(fail)
+            data, _ = model.axi_read(int(fields[5], 16))
+            bresp = model.axi_write_cut(int(fields[1], 16), int(fields[2], 16), int(fields[3], 16))
+            if bresp != int(fields[4]) or fields[7] != "x":
+                fail("response")
+            if fields[6] != "xxxxxxxx" and data != int(fields[6], 16):
+                fail(f"rdata {data:08x}")
+            cut = False
+            checked += 1
         elif kind == "W":
             resp = model.axi_write(int(fields[1], 16), int(fields[2], 16), int(fields[3], 16))
             if resp != int(fields[4]):
@@ -451,6 +590,23 @@ def replay(text, flush_counts_evictions=False):
         elif kind == "SIDLE":
             model.sensor_settle()
             model.sensor_complete()
+
+        elif kind == "CUT":
+            cut = True
+            continue
+        elif kind == "PULSE":
+            if fields[1] == "core":
+                drop_unchecked(fail)
+            {"core": model.reset_core, "axi": model.reset_axi, "sens": model.reset_sens}[fields[1]]()
+            if fields[1] == "core" and len(fields) == 5:
+                model.quad(Quad.from_hex(fields[4]))
+            elif fields[1] == "axi" and len(fields) == 8:
+                resp = model.axi_write(int(fields[4], 16), int(fields[5], 16), int(fields[6], 16))
+                if resp != int(fields[7]):
+                    fail(f"bresp {resp}")
+                checked += 1
+            elif len(fields) != 4:
+                fail("malformed PULSE line")
         elif kind == "RESET":
             if fields[1] == "core":
                 drop_unchecked(fail)
@@ -479,6 +635,8 @@ def replay(text, flush_counts_evictions=False):
             pass
         else:
             fail("unknown line type")
+    if cut:
+        raise ReplayError("a CUT line must be followed by a W or WR line")
     actual = [(r.write, r.address, r.data) for r in model.requests]
     if actual != expected:
         for index, (got, want) in enumerate(zip(actual, expected)):

@@ -451,6 +451,19 @@ def test_access_while_core_held_in_reset():
     assert block.axi_read(K.surface_addr(0, K.DESC_BASE)) == (0, K.RESP_OKAY)
 
 
+def test_write_cut_by_core_reset():
+    block = make_block()
+    block.quad(quad(0))
+    start = len(block.requests)
+    for address, data in ((K.ADDR_CMD, K.OP_CLEAR), (K.ADDR_MODE, 0), (K.ADDR_RECT_MIN, 0x00050003)):
+        assert block.axi_write_cut(address, data, 0xF) == K.RESP_SLVERR
+    assert traffic(block, start) == []
+    assert block.axi_read(K.ADDR_MODE) == (3, K.RESP_OKAY)
+    assert block.axi_read(K.ADDR_RECT_MIN) == (0, K.RESP_OKAY)
+    assert not any(tag.valid for tag in block.tags)
+    assert block.queue == []
+
+
 def test_sensor_code_at_completion():
     block = settled_block()
     block.temperature = 0x155

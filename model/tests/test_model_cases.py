@@ -324,3 +324,72 @@ def test_writer_sensor_idle_refused_while_bit_3_cannot_fall():
         case.sensor_idle()
     case.release("sens")
     case.sensor_idle()
+
+def test_writer_reset_pulses():
+    case = small_writer()
+    case.q(Quad())
+    case.wait_idle()
+    assert case.pulse("axi", 160, 200, write=(K.ADDR_RECT_MIN, 0x00030004)) == K.RESP_OKAY
+    assert case.text().splitlines()[-1] == "PULSE axi 160 200 010 00030004 f 0"
+    assert case.r(K.ADDR_RECT_MIN) == "00030004"
+    # the held quad is carried out on the reset state: BASE 0, PITCH 0
+    requests = case.pulse("core", 110, 300, quad=Quad(tile_x=1))
+    line = case.text().splitlines()[len(case.text().splitlines()) - 1 - len(requests)]
+    assert line.startswith("PULSE core 110 300 ") and len(line) == 95
+    assert [(r.write, r.address) for r in requests] == [(0, 68 + b) for b in range(68)]
+    with pytest.raises(CaseError):
+        case.pulse("core", 110, 100, quad=Quad())
+    case.wait_idle()
+    assert case.r(K.ADDR_MODE) == "00000003"
+    case.pulse("sens", 210, 300)
+    assert case.text().splitlines()[-1] == "PULSE sens 210 300"
+    for refused in (lambda: case.pulse("core", 600, 309), lambda: case.pulse("axi", 1000, 818),
+                    lambda: case.pulse("axi", 160, 200, write=(K.ADDR_CMD, K.OP_FLUSH)),
+                    lambda: case.pulse("sens", 160, 200, quad=Quad()), lambda: case.pulse("disk", 1, 1)):
+        with pytest.raises(CaseError):
+            refused()
+    text = case.text()
+    assert replay(text) > 0
+    with pytest.raises(ReplayError):
+        replay(text.replace("PULSE axi 160 200 010 00030004 f 0", "PULSE axi 160 200 010 00030004 f 2"))
+    with pytest.raises(ReplayError):
+        replay(text.replace("PULSE core 110 300", "PULSE axi 110 300"))
+
+
+def test_writer_core_reset_cutting_a_write():
+    case = small_writer()
+    case.w(K.ADDR_MODE, 1)
+    assert case.cut(1, 4, 150, 2, K.ADDR_CMD, K.OP_CLEAR, read_addr=K.ADDR_STATUS) == K.RESP_SLVERR
+    assert case.text().splitlines()[-2:] == ["CUT 1 4 150 2", "WR 00c 00000001 f 2 004 00000000 x"]
+    assert case.r(K.ADDR_MODE) == "00000003"
+    assert case.cut(5, 2, 120, 7, K.ADDR_RECT_MIN, 0x00050003) == K.RESP_SLVERR
+    assert case.text().splitlines()[-2:] == ["CUT 5 2 120 7", "W 010 00050003 f 2"]
+    assert case.r(K.ADDR_RECT_MIN) == "00000000"
+    assert case.model.requests == []
+    text = case.text()
+    assert replay(text) > 0
+    with pytest.raises(ReplayError):
+        replay(text.replace("W 010 00050003 f 2", "W 010 00050003 f 0"))
+    with pytest.raises(ReplayError):
+        replay(text.replace("CUT 5 2 120 7\n", "CUT 5 2 120 7\nWAIT 1\n"))
+    with pytest.raises(ReplayError):
+        replay(text + "CUT 1 1 1 1\n")
+    # a read held behind a write: SLVERR, and the write's response free
+    case.cut(0, 3, 500, 2, K.ADDR_MODE, 0, read_addr=K.ADDR_ID, read_behind=True)
+    assert case.text().splitlines()[-2:] == ["CUT 0 3 500 2", "WR 008 00000000 f x 000 00000000 2"]
+    assert case.r(K.ADDR_MODE) == "00000003"
+    for refused in (lambda: case.cut(0, 3, 500, 2, K.ADDR_CMD, 1, read_addr=K.ADDR_ID, read_behind=True),
+                    lambda: case.cut(1, 3, 500, 2, K.ADDR_MODE, 0, read_addr=K.ADDR_ID, read_behind=True)):
+        with pytest.raises(CaseError):
+            refused()
+    text = case.text()
+    assert replay(text) > 0
+    with pytest.raises(ReplayError):
+        replay(text.replace("000 00000000 2", "000 524f5001 0"))
+    case.q(Quad())
+    with pytest.raises(CaseError):
+        case.cut(1, 4, 150, 2, K.ADDR_MODE, 0)
+    case.wait_idle()
+    for refused in (lambda: case.cut(1, 4, 909, 2, K.ADDR_MODE, 0), lambda: case.cut(1, 4, 150, 0, K.ADDR_MODE, 0)):
+        with pytest.raises(CaseError):
+            refused()
