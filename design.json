@@ -83,7 +83,8 @@
       "+test=commands",
       "+test=axi",
       "+test=resets",
-      "+test=sensor"
+      "+test=sensor",
+      "+test=short_resets"
     ],
     "timescale": "1ns/1ps"
   },

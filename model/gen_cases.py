@@ -1682,6 +1682,194 @@ def sensor_status_after_core_reset(case):
             for _ in range(STAY_IDLE_READS):
                 case.r(K.ADDR_STATUS)
 
+# Reset pulses that hold no clock edge: the fall 110 to 210 ps after a rising
+# edge, the width 100 to 300 ps
+PULSE_OFFSETS_PS = (110, 160, 210)
+PULSE_WIDTHS_PS = (100, 200, 300)
+
+# STATUS is read no sooner than this many clk_core cycles after a core
+# reset's release: the sensor interface shows STATUS bit 3 as 1 for 63
+# clk_core cycles after it, and the model takes bit 3 as settled only after
+# its own bound
+STATUS_AFTER_CORE_RELEASE = K.SENSOR_SETTLE_CYCLES
+
+# AXI accesses presented within four clk_axi cycles after a core reset's
+# release may be answered SLVERR; the next lines wait longer
+AXI_AFTER_CORE_RELEASE = 16
+
+# Writes that a core reset meets before the core performs them: CMD (CLEAR of
+# surface 0), MODE and RECT_MIN, each with a value that neither the reset
+# value nor the value written before it has
+CUT_WRITES = ((K.ADDR_CMD, K.OP_CLEAR), (K.ADDR_MODE, 0x0), (K.ADDR_RECT_MIN, 0x00050003))
+
+
+# A sensor reset pulse this many clk_core cycles after a start's response
+# falls during the conversion; the code changes this many clk_core cycles
+# after the pulse, after the end of the abandoned conversion and before the
+# end of the one that serves the start
+SENSOR_PULSE_AFTER_START = 80
+SENSOR_CHANGE_AFTER_PULSE = 235
+
+
+def pulse_windows():
+    return [(offset, width) for offset in PULSE_OFFSETS_PS for width in PULSE_WIDTHS_PS]
+
+
+def axi_reset_pulses(case, rng):
+    """rst_axi_n pulses with a RECT_MIN write held through each."""
+    case.comment("rst_axi_n pulses that hold no clk_axi edge, with AW and W of a RECT_MIN write presented on "
+                 "the edge before and held: no transfer on edges 1 to 4 after the release, then the write "
+                 "is performed and answered OKAY")
+    case.w(K.ADDR_MODE, 0x1)
+    for offset, width in pulse_windows():
+        case.w(K.ADDR_RECT_MIN, 0x00010001)
+        case.pulse("axi", offset, width, write=(K.ADDR_RECT_MIN, rng.getrandbits(32) & 0x0FFF0FFF))
+        case.r(K.ADDR_RECT_MIN)
+        case.r(K.ADDR_MODE)
+    case.w(K.ADDR_MODE, 0x3)
+
+
+def core_reset_pulses(case, rng):
+    """rst_core_n pulses with a quad held through each."""
+    case.comment("rst_core_n pulses that hold no clk_core edge, with a quad presented on the edge before and "
+                 "held: no transfer on edges 1 to 4 after the release, the dirty tiles are lost, and the "
+                 "quad is carried out on the reset state (BASE 0, PITCH 0)")
+    for offset, width in pulse_windows():
+        setup_surface(case, 0, rgba(0x11, 0x22, 0x33, 0xFF), 0xFFFFFF)
+        case.w(K.ADDR_MODE, 0x1)
+        case.w(K.ADDR_RECT_MIN, 0x00000001)
+        case.w(K.ADDR_RECT_MAX, 0x00010002)
+        for tile in ((0, 0), (1, 0)):
+            case.q(opaque_quad(rng, 0, tile, rng.randrange(16)))
+        case.wait_idle()
+        case.pulse("core", offset, width, quad=opaque_quad(rng, 0, (1, 0), rng.randrange(16)))
+        case.wait_idle()
+        case.wait(STATUS_AFTER_CORE_RELEASE)
+        all_registers(case)
+        flush(case)
+        case.wait_idle()
+
+
+def sensor_reset_pulses(case, rng):
+    """rst_sens_n pulses during a conversion and while idle."""
+    case.comment("rst_sens_n pulses that hold no clk_sens edge during a conversion: the conversion is "
+                 "abandoned, and the pending start is served by a new one; the code changes between the "
+                 "two conversions' ends")
+    # a start is taken only while STATUS bit 3 reads 0, which it does from 63
+    # clk_core cycles after a core reset's release
+    case.wait(STATUS_AFTER_CORE_RELEASE)
+    # a conversion first, so that the sensor side has no valid left to
+    # discard from the power-on reset
+    case.temp(0x0E0)
+    case.w(K.ADDR_SENSOR_CTRL, 1)
+    case.wait(SENSOR_WAIT)
+    case.r(K.ADDR_SENSOR_DATA)
+    for number, (offset, width) in enumerate(((110, 100), (160, 200), (210, 300))):
+        case.temp(0x0F0 + number)
+        case.w(K.ADDR_SENSOR_CTRL, 1)
+        case.wait(SENSOR_PULSE_AFTER_START)
+        case.pulse("sens", offset, width)
+        case.wait(SENSOR_CHANGE_AFTER_PULSE)
+        case.temp(0x2A0 + number, between_conversions=True)
+        case.wait(SENSOR_WAIT)
+        case.r(K.ADDR_SENSOR_DATA)
+        case.r(K.ADDR_STATUS)
+    case.comment("rst_sens_n pulse while idle, then a conversion")
+    case.pulse("sens", 160, 200)
+    case.temp(0x155)
+    case.w(K.ADDR_SENSOR_CTRL, 1)
+    case.wait(SENSOR_WAIT)
+    case.r(K.ADDR_SENSOR_DATA)
+    case.r(K.ADDR_STATUS)
+
+
+def cut_prepare(case):
+    """Registers away from their reset values before a core reset."""
+    case.w(K.ADDR_MODE, 0x1)
+    case.w(K.ADDR_RECT_MIN, 0x00020002)
+
+
+def cut_check(case):
+    """After a cut write: MODE and RECT_MIN at their reset values."""
+    case.wait(AXI_AFTER_CORE_RELEASE)
+    case.r(K.ADDR_MODE)
+    case.r(K.ADDR_RECT_MIN)
+
+
+def core_reset_after_read_and_write(case, rng):
+    """AR and AW in one clk_axi cycle, W in the next, then a core reset."""
+    case.comment("AR (STATUS) and AW in one clk_axi cycle, W one cycle later, all three taken, then "
+                 "rst_core_n low across 1 to 6 clk_core edges: the slave holds the read before W "
+                 "completes the write, serves the read first, and the reset falls before that read's "
+                 "response, so the write is answered SLVERR and never performed")
+    offsets = (150, 450, 750)
+    number = 0
+    for addr, data in CUT_WRITES:
+        for fall_edge in (4, 5, 6):
+            for low_cycles in (1, 2, 3, 4, 6):
+                cut_prepare(case)
+                case.wait(STATUS_AFTER_CORE_RELEASE)
+                case.cut(1, fall_edge, offsets[number % len(offsets)], low_cycles, addr, data,
+                         read_addr=K.ADDR_STATUS)
+                cut_check(case)
+                number += 1
+    case.wait(STATUS_AFTER_CORE_RELEASE)
+    all_registers(case)
+
+
+def core_reset_before_write_data(case, rng):
+    """AW taken, a core reset of 1 to 60 cycles, W after the release."""
+    case.comment("AW taken, then rst_core_n low across 1 to 60 clk_core edges, W presented on the first to "
+                 "the fourth clk_axi edge after the release: the write is answered SLVERR and never performed")
+    offsets = (120, 300, 480, 660, 840)
+    number = 0
+    for addr, data in CUT_WRITES:
+        for low_cycles in (1, 2, 3, 4, 5, 8, 13, 21, 34, 60):
+            for delay in (0, 1, 3):
+                fall_edge = 2 + number % 2
+                # the first clk_axi edge after the release, then later ones
+                w_edge = (fall_edge + low_cycles + 2) // 2 + delay
+                cut_prepare(case)
+                case.cut(w_edge, fall_edge, offsets[number % len(offsets)], low_cycles, addr, data)
+                cut_check(case)
+                number += 1
+    case.wait(STATUS_AFTER_CORE_RELEASE)
+    all_registers(case)
+
+
+def core_reset_with_read_behind_write(case, rng):
+    """AW, W and AR together, then a core reset before the write's response."""
+    case.comment("AW, W and AR (ID) in one clk_axi cycle, the write served first, then rst_core_n low "
+                 "across 1 to 5 clk_core edges before the write's response: the read held behind the "
+                 "write is answered SLVERR with data 0, and the write leaves the reset values")
+    offsets = (200, 500, 800)
+    number = 0
+    for addr, data in CUT_WRITES[1:]:
+        for fall_edge in (2, 3, 4, 5):
+            for low_cycles in (1, 2, 3, 5):
+                cut_prepare(case)
+                case.cut(0, fall_edge, offsets[number % len(offsets)], low_cycles, addr, data,
+                         read_addr=K.ADDR_ID, read_behind=True)
+                cut_check(case)
+                number += 1
+    case.wait(STATUS_AFTER_CORE_RELEASE)
+    all_registers(case)
+
+
+SHORT_RESET_SECTIONS = (axi_reset_pulses, core_reset_pulses, sensor_reset_pulses,
+                        core_reset_after_read_and_write, core_reset_before_write_data,
+                        core_reset_with_read_behind_write)
+
+
+def run_short_resets(sections=SHORT_RESET_SECTIONS):
+    """Reset pulses that hold no clock edge, in each domain, and core resets
+    that meet an AXI write before the core performs it."""
+    rng = random.Random(1010)
+    case = new_case("short_resets", 1010)
+    for section in sections:
+        section(case, rng)
+    return case
+
 
 RUNS = {
     "workload": run_workload,
@@ -1693,6 +1881,7 @@ RUNS = {
     "axi": run_axi,
     "resets": run_resets,
     "sensor": run_sensor,
+    "short_resets": run_short_resets,
 }
 
 
