@@ -12,7 +12,7 @@ figures in simulation. Sign-off (``signoff run signoff/douai_rop.toml``) then
 runs the testbench on the RTL and on the netlists, and measures coverage and
 mutants. The project's own scripts check what sign-off does not.
 
-What has run so far: the model tests, the nine testbench runs, coverage and
+What has run so far: the model tests, the testbench runs, coverage and
 mutants under sign-off, the Murphi models, the sensor-view check, the
 floorplan check on the placed design, sign-off's gate-level simulation of
 the synthesized netlist, the scan chain flush and the four-state simulation
@@ -111,8 +111,34 @@ them many times.
        cycles to a ``clk_sens`` cycle, steps of one or two cycles place the
        reset at every phase of ``clk_sens``.
      -
+   * - ``short_resets``
+     - Reset pulses that hold no edge of their clock, falling 110 to 210 ps
+       after a rising edge and 100 to 300 ps wide (``PULSE`` lines). On
+       ``rst_axi_n`` with AW and W of a RECT_MIN write held through the
+       pulse, which must not transfer on edges 1 to 4 after the release and
+       is then performed and answered OKAY. On ``rst_core_n`` with a quad
+       held through the pulse, which is accepted after the fourth edge and
+       carried out on the reset state, the dirty tiles being lost. On
+       ``rst_sens_n`` during a conversion, whose code is never stored, and
+       while idle. AXI writes of CMD (CLEAR), MODE and RECT_MIN that a core
+       reset meets before the core performs them (``CUT`` lines): AR and AW
+       in one ``clk_axi`` cycle and W in the next, then ``rst_core_n`` low
+       across 1 to 6 ``clk_core`` edges; AW taken, ``rst_core_n`` low across
+       1 to 60 edges, and W on the first, second or fourth ``clk_axi`` edge
+       after the release; AW, W and AR together with a MODE or RECT_MIN
+       write, and ``rst_core_n`` falling before the write's response and low
+       across 1 to 5 edges. Every write must leave no L2 traffic
+       and MODE and RECT_MIN at their reset values. In the first two kinds
+       the write must be answered SLVERR; in the third its response is free,
+       and the read held behind it must be answered SLVERR with data 0.
+     - DR-6
 
-Three runs are left free for cases that coverage or the mutant analysis
+On every release of ``rst_core_n`` and ``rst_axi_n``, whether the reset was
+held across edges or pulsed between two, the testbench checks that every
+ready and outgoing valid of the domain stays low through the fourth edge
+after the release. ``clk_sens`` has no port to check.
+
+Two runs are left free for cases that coverage or the mutant analysis
 shows to be missing.
 
 In every run the testbench also checks that STATUS bit 3, once a read
