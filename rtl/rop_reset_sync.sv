@@ -1,7 +1,9 @@
 // Reset synchronizer: asynchronous assertion, release on the clock.
-// The pin output releases two edges after the reset input and forces the
-// domain's ready and valid ports low. The logic reset passes through two more
-// flops, so the logic also enters reset on a clock edge. Test mode bypasses
+// The pin output forces the domain's ready and valid ports low. The logic
+// reset passes through two more flops, so the logic enters reset on a clock
+// edge. The pin output falls with the reset input and rises only once the
+// logic reset has been applied and released, four edges after the reset
+// input rises, also for a pulse that holds no clock edge. Test mode bypasses
 // both outputs to the reset input so that scan controls the reset.
 module rop_reset_sync (
   input  logic clk_i,
@@ -29,7 +31,7 @@ module rop_reset_sync (
   end
 
   // Scan bypass
-  assign rst_n_pin_o = test_mode_i ? rst_ni : pin_stages[1];
+  assign rst_n_pin_o = test_mode_i ? rst_ni : pin_stages[1] & sync_stages[1];
   assign rst_n_sync_o = test_mode_i ? rst_ni : sync_stages[1];
 
 endmodule
