@@ -2,7 +2,9 @@
 // address are each taken into a holding register; a complete write goes to
 // the register block before a waiting read, one access at a time, over a
 // four-phase request and acknowledge timed as a synchronous path to clk_core.
-// While the core is in reset the slave answers SLVERR itself.
+// While the core is in reset the slave answers SLVERR itself. An access of
+// which any part was taken before or during a core reset, and that was not
+// issued to the core before it, is answered SLVERR and never issued.
 module rop_axi_slave (
   input  logic        clk_i,
   input  logic        rst_ni,
@@ -113,6 +115,29 @@ module rop_axi_slave (
     end
   end
 
+  // An access that a core reset meets before it is issued is answered SLVERR
+  logic write_dropped;
+  logic read_dropped;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      write_dropped <= 1'b0;
+      read_dropped <= 1'b0;
+    end else begin
+      if (write_response_taken) begin
+        write_dropped <= 1'b0;
+      end else if (core_in_reset_i & (write_addr_held | write_data_held | write_addr_taken | write_data_taken)) begin
+        write_dropped <= 1'b1;
+      end
+
+      if (read_response_taken) begin
+        read_dropped <= 1'b0;
+      end else if (core_in_reset_i & (read_addr_held | read_addr_taken)) begin
+        read_dropped <= 1'b1;
+      end
+    end
+  end
+
   // Access scheduling: a complete write goes first
   logic in_flight;
   logic write_complete;
@@ -137,11 +162,11 @@ module rop_axi_slave (
       s_axi_rdata <= '0;
     end else begin
 
-      // Issue, or answer at once while the core is in reset
-      if (issue_write & core_in_reset_i) begin
+      // Issue, or answer at once an access that a core reset has met
+      if (issue_write & (core_in_reset_i | write_dropped)) begin
         bvalid <= 1'b1;
         s_axi_bresp <= RESP_SLVERR;
-      end else if (issue_read & core_in_reset_i) begin
+      end else if (issue_read & (core_in_reset_i | read_dropped)) begin
         rvalid <= 1'b1;
         s_axi_rresp <= RESP_SLVERR;
         s_axi_rdata <= '0;
