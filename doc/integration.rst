@@ -330,8 +330,8 @@ L2 slice
 The L2 slice on the east edge must:
 
 * perform requests in the order it accepts them, so that an accepted write is
-  seen by every later read (a FLUSH is complete when its last write beat is
-  accepted, with no write response),
+  seen by every later read (writes have no response, and software sees a
+  FLUSH's writes accepted when STATUS bit 0 reads 0),
 * return exactly one fill beat for each read request, in request order, at
   any time after the request has transferred,
 * be reset together with the block's core, by ``rst_core_n``, and drop the

@@ -669,7 +669,10 @@ queue is full is held, its write response delayed, until an entry frees.
 While the queue is not empty the fragment link accepts nothing
 (``frag_ready`` low, STATUS bit 2). A command waits until every quad accepted
 before it has been written, then runs. Commands run one at a time, in the
-order written. The rectangle is in tiles, x0 .. x1 by y0 .. y1 inclusive, and
+order written. A command is complete once its last request has left the
+command engine. Up to two of its write requests may then still wait for
+``l2_req_ready``. They go out before any later request, and STATUS bit 0
+stays 1 until they are accepted. The rectangle is in tiles, x0 .. x1 by y0 .. y1 inclusive, and
 its tiles are visited row by row (y outer, x inner). A rectangle with x1 < x0
 or y1 < y0 is empty and the command does nothing to tiles.
 
@@ -692,8 +695,7 @@ or y1 < y0 is empty and the command does nothing to tiles.
    * - 2
      - FLUSH
      - Every valid dirty tile is written back, in ascending slot order, then
-       every tag is invalidated. Surface and rectangle are ignored. FLUSH is
-       complete when its last write beat is accepted.
+       every tag is invalidated. Surface and rectangle are ignored.
    * - 3
      - RESOLVE
      - Each tile of the rectangle of surface s that is not resident is
