@@ -918,8 +918,8 @@ write and one read are outstanding. BVALID and RVALID stay high until
 accepted. Responses are OKAY (``2'b00``) or SLVERR (``2'b10``), and no
 latency is fixed.
 
-When a complete write (AW and W both presented) and a read are presented in
-the same ``clk_axi`` cycle, the write is performed first. In any other case
+When AW, W and AR are presented in the same ``clk_axi`` cycle while no other
+access is outstanding, the write is performed first. In any other case
 the order of an outstanding write and an outstanding read is free, and a
 master that needs an order waits for the first response.
 
@@ -1160,6 +1160,7 @@ Requests that meet
    * - A CMD write while the queue is full
      - The write response waits until an entry frees.
    * - An AXI write and read of one register presented in the same cycle
+       while no other access is outstanding
      - The write is performed first, and the read returns the new value.
    * - An AXI write and read of one register otherwise outstanding together
      - Order free. The read returns the old or the new value.
