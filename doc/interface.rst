@@ -892,7 +892,10 @@ and while the command queue is not empty. It is 1 from the moment a CMD write
 is performed until the command completes, so a STATUS read issued after the
 write's response reads busy until then. After the last quad has been
 accepted, software (and the testbench) waits for busy = 0, and at that point
-every L2 write of the work has been accepted.
+every L2 write of the work has been accepted. With no miss or command
+pending, bit 0 falls with the SRAM write of the last quad. A STATUS read
+returns the flags of one edge between the acceptance of its read address and
+the return of its data.
 
 Access rules
 ------------
@@ -1046,9 +1049,9 @@ m = 0xF, and depth-only when m = 0 (section `Color and pointer update`_).
 
 * Replace-mode and depth-only quads that hit in the cache are accepted one
   per ``clk_core`` cycle, at every spacing of quads to one address.
-* A keep-mode quad is issued no sooner than ``64 / BLEND_LANES`` cycles after
-  the previous keep-mode quad (4 cycles with the planned 16 lanes). Quads
-  behind it wait in order.
+* A keep-mode quad is issued no sooner than, and as soon as,
+  ``64 / BLEND_LANES`` cycles after the previous keep-mode quad (4 cycles with
+  the planned 16 lanes). Quads behind it wait in order.
 * A quad that hits and enters an idle pipeline is written to the SRAMs 12
   ``clk_core`` cycles after the edge that accepted it, whatever its kind. The
   required bound is 13. This is seen through the SRAM model, not at a port.
