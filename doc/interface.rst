@@ -616,7 +616,8 @@ in request order, a transfer on an edge with ``l2_fill_valid`` and
 has transferred, and the block may issue further reads before the first beat
 returns. While a fill is outstanding, the block holds ``l2_fill_ready`` low
 only while its SRAM write port is busy with pipeline writes or with the rest
-of the previous beat. It never waits for the request channel before taking a
+of the previous beat. ``l2_fill_ready`` is low for at most 8 cycles in a row
+while a fill beat is offered. It never waits for the request channel before taking a
 fill beat, so the L2 slice may hold ``l2_req_ready`` low until its fill beats
 are taken.
 
