@@ -274,15 +274,16 @@ Resets
 ======
 
 The three resets are active low, one per clock domain, and each may be
-asserted at any time alone. Assertion is asynchronous. The release passes
-through a reset synchronizer of the domain's clock inside the block, so the
-chip needs no timing between a release and the clock. The constraints bound
-every path from each reset port with ``set_max_delay`` 909 ps (clock latency
-ignored) and no hold check, in place of a port budget. The logic is reset
-on clock edges, so a domain's clock must run while its reset is held and
-after the release. The edges at which the logic enters and leaves reset, and the
-first edge at which a port takes a transfer again, are in the interface
-specification (section Resets).
+asserted at any time alone, for any width: a pulse that holds no edge of the
+domain's clock also resets the domain. Assertion is asynchronous. The
+release passes through a reset synchronizer of the domain's clock inside the
+block, so the chip needs no timing between a release and the clock. The
+constraints bound every path from each reset port with ``set_max_delay``
+909 ps (clock latency ignored) and no hold check, in place of a port budget.
+The logic is reset on clock edges, so a domain's clock must run while its
+reset is held and after the release. The edges at which the logic enters and
+leaves reset, and the first edge at which a port takes a transfer again, are
+in the interface specification (section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +291,8 @@ specification (section Resets).
 
    * - Reset
      - Resets
-     - Held low from the assertion
+     - Held low from the assertion through the fourth edge after the
+       release
      - The chip must
    * - ``rst_core_n``
      - The tile cache (every tag invalid, contents lost without
@@ -321,8 +323,9 @@ edge after power-up.
 
 The bench's ``resets`` run asserts each reset alone between clock edges in
 mid-traffic, with valid high on every channel, and makes an access in the
-first cycle after each release. It passed under sign-off on the RTL, the
-synthesized netlist and the final netlist of run ``eighth_full_pass``.
+first cycle after each release. On run ``eighth_full_pass`` (RTL of commit
+0a9472b) it passed under sign-off on the RTL, the synthesized netlist and the
+final netlist.
 
 L2 slice
 ========

@@ -1071,11 +1071,13 @@ From the moment a reset input falls, every ready and every outgoing valid of
 that domain's ports is low, so no transfer completes on the edge after the
 assertion or later. An outgoing valid drops without a transfer. The logic of
 the domain is reset no later than the third edge after the assertion and
-stays in reset through the fourth edge after the reset input rises. No
-transfer completes on the first four edges after the release. A port that is
-not held by anything else has its ready high, and accepts a transfer
-presented from the first cycle after the release no later than the eighth
-edge after the release.
+stays in reset through the fourth edge after the reset input rises. The
+ready and valid ports stay low through that fourth edge and can be high from
+the fifth, so no transfer completes on the first four edges after the
+release. A port that is not held by anything else has its ready high, and
+accepts a transfer presented from the first cycle after the release no later
+than the eighth edge after the release. A pulse of any width, even one that
+holds no edge of the domain's clock, resets the domain as described.
 
 .. list-table::
    :header-rows: 1

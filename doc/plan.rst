@@ -306,22 +306,26 @@ instances and the four-phase code handshake cross into and out of it, bounded
 by ``set_max_delay`` of at most 0.909 ns.
 
 Each reset is asserted asynchronously and released through
-``rop_reset_sync``, which has two outputs:
+``rop_reset_sync``: two flops cleared asynchronously by the reset input,
+followed by two flops with no reset. It has two outputs:
 
-* The pin output is asserted asynchronously and released on the second clock
-  edge after the reset input rises. It is used only at the block's pins,
-  where it is ANDed into every ready and every outgoing valid, so that no
-  transfer completes on the edge at which a reset is asserted.
-* The synchronous output is the pin output delayed by two more flops, so it
-  is both asserted and released on clock edges. All logic uses it as a
-  synchronous reset (ASAP7 scan flops have no asynchronous reset). An
-  asynchronous assertion that reached the D inputs of one transfer's flops
-  through different delays could reset some of them and not others, which is
-  why the logic never sees the asynchronous edge.
+* The synchronous output is the output of the last of the four flops, so it
+  is both asserted and released on clock edges: asserted on the second edge
+  after the reset input falls and released on the fourth edge after it
+  rises. All logic uses it as a synchronous reset (ASAP7 scan flops have no
+  asynchronous reset). An asynchronous assertion that reached the D inputs of
+  one transfer's flops through different delays could reset some of them and
+  not others, which is why the logic never sees the asynchronous edge.
+* The pin output is the AND of the second and the fourth flop. It falls with
+  the reset input and rises on the fourth edge after the reset input rises,
+  once the synchronous output has been asserted and released, also for a
+  pulse that holds no clock edge. It is used only at the block's pins, where
+  it is ANDed into every ready and every outgoing valid, so that no transfer
+  completes on the edge at which a reset is asserted, and none before the
+  logic behind the port has been reset and released.
 
 With ``test_mode`` at 1 both outputs follow the reset pin directly, so scan
-controls the reset. The synchronizer's own flops have an asynchronous reset
-and are in no scan chain.
+controls the reset. The synchronizer's flops are in no scan chain.
 
 Clock gating is done in the RTL with ``rop_clock_gate``, one gate per
 register group with a common enable: pipeline stage banks by their valid
