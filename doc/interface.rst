@@ -587,11 +587,13 @@ quad until the tile has been filled, and no quad passes another.
   valid, the least recently used slot. The block waits until no issued quad
   to the victim is still in flight. If the victim is valid and dirty, its 68
   beats are written to its stored L2 address. The tile is then filled from its
-  address A (section `Tiles in L2`_), computed from the surface's BASE and
-  PITCH at the time of the miss (68 read requests). Its tag becomes valid
-  and clean with address A, the slot becomes most recently used, and the
-  quad issues as a hit (and marks it dirty). TILE_MISSES counts the miss,
-  and EVICTIONS counts the victim if it was written back.
+  address A (section `Tiles in L2`_) by 68 read requests. For a quad, A is
+  computed from the surface's BASE and PITCH as they were when the quad was
+  accepted (section `Commands`_), and for a RESOLVE from the values captured
+  with the command. Its tag becomes valid and clean with address A, the
+  slot becomes most recently used, and the quad issues as a hit (and marks
+  it dirty). TILE_MISSES counts the miss, and EVICTIONS counts the victim if
+  it was written back.
 
 The recency order covers all eight slots. A hit, a fill or a RESOLVE of the
 tile makes a slot most recently used. A CLEAR of a resident tile does not
@@ -706,6 +708,12 @@ or y1 < y0 is empty and the command does nothing to tiles.
        its resolve address. The tile stays in the cache unchanged, keeps its
        dirty bit, and becomes most recently used. RESOLVED_TILES counts the
        tile.
+
+A write to a surface descriptor (BASE, PITCH, CLEAR_COLOR, CLEAR_DEPTH or
+RESOLVE_BASE) closes the fragment link and is performed once every quad
+accepted before it has been written. Its write response follows. The link
+takes no quad while such a write waits (``frag_ready`` low). A miss of a
+quad thus uses BASE and PITCH as they were when the quad was accepted.
 
 Software may change a descriptor's BASE or PITCH only when no quad of that
 surface has been accepted and no RESOLVE of it has been written to CMD since
@@ -1058,7 +1066,8 @@ m = 0xF, and depth-only when m = 0 (section `Color and pointer update`_).
   required bound is 13. This is seen through the SRAM model, not at a port.
 * A miss costs the eviction (68 write beats, if the victim is dirty) and the
   fill (68 read requests and 68 fill beats) before the quad issues.
-* While a command is queued or runs, the fragment link accepts nothing.
+* While a command is queued or runs, or a descriptor write waits, the
+  fragment link accepts nothing.
 
 Resets
 ======
@@ -1152,6 +1161,11 @@ Requests that meet
    * - Two surfaces whose descriptors overlap in L2
      - Their tiles are cached separately, and their writes reach L2 in
        request order. The block does not merge them.
+   * - A descriptor write and quads around it
+     - A quad accepted before the write is performed uses the old BASE and
+       PITCH for its miss, and no quad is accepted while the write waits
+       (section `Commands`_). A quad accepted while the write is in progress
+       (from AWVALID to BVALID) uses the old or the new values.
    * - A descriptor write and a queued command
      - The command uses the values captured at its CMD write.
    * - A BASE or PITCH write and resident tiles of that surface
