@@ -619,9 +619,9 @@ has transferred, and the block may issue further reads before the first beat
 returns. While a fill is outstanding, the block holds ``l2_fill_ready`` low
 only while its SRAM write port is busy with pipeline writes or with the rest
 of the previous beat. ``l2_fill_ready`` is low for at most 8 cycles in a row
-while a fill beat is offered. It never waits for the request channel before taking a
-fill beat, so the L2 slice may hold ``l2_req_ready`` low until its fill beats
-are taken.
+while a fill beat is offered. The block never waits for the request channel
+before taking a fill beat, so the L2 slice may hold ``l2_req_ready`` low
+until its fill beats are taken.
 
 The L2 slice performs requests in order: an accepted write is seen by every
 later read. It is reset with ``rst_core_n`` and drops fill beats in flight
@@ -675,9 +675,10 @@ before it has been written, then runs. Commands run one at a time, in the
 order written. A command is complete once its last request has left the
 command engine. Up to two of its write requests may then still wait for
 ``l2_req_ready``. They go out before any later request, and STATUS bit 0
-stays 1 until they are accepted. The rectangle is in tiles, x0 .. x1 by y0 .. y1 inclusive, and
-its tiles are visited row by row (y outer, x inner). A rectangle with x1 < x0
-or y1 < y0 is empty and the command does nothing to tiles.
+stays 1 until they are accepted. The rectangle is in tiles, x0 .. x1 by
+y0 .. y1 inclusive, and its tiles are visited row by row (y outer, x inner).
+A rectangle with x1 < x0 or y1 < y0 is empty and the command does nothing to
+tiles.
 
 .. list-table::
    :header-rows: 1
