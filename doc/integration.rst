@@ -300,9 +300,10 @@ in the interface specification (section Resets).
        the counters, STATUS, SENSOR_DATA, the pipeline and the engines.
      - ``frag_ready``, ``l2_req_valid``, ``l2_fill_ready``
      - Reset the L2 slice with it, which then drops the fill beats in
-       flight. Expect SLVERR for an AXI access answered while the core is in
-       reset (the interface specification gives the free cases around the
-       reset), and program the configuration again afterwards.
+       flight. Expect SLVERR for an AXI access of which any part is taken
+       while the core is in reset (the interface specification gives the
+       free cases around the reset), and program the configuration again
+       afterwards.
    * - ``rst_axi_n``
      - The AXI channel logic only. Configuration, queued commands, cache
        and counters are kept.

@@ -916,8 +916,8 @@ Access rules
   write-only register returns 0 with OKAY.
 * An unmapped address is answered SLVERR (``2'b10``): a write changes
   nothing, a read returns 0.
-* While the core is in reset, every access is answered SLVERR with read data
-  0 and changes nothing (section `Resets`_).
+* An access answered SLVERR around a core reset returns read data 0 and
+  changes nothing (section `Resets`_).
 
 AXI4-Lite behaviour
 -------------------
@@ -1102,9 +1102,9 @@ holds no edge of the domain's clock, resets the domain as described.
        SENSOR_DATA, the pipeline and engines. ``frag_ready``,
        ``l2_req_valid`` and ``l2_fill_ready`` are forced low. The L2 slice
        is reset with it and drops fill beats in flight.
-     - The AXI channel logic, which answers every access SLVERR while the
-       core is in reset. ``therm_alarm``. The sensor side of the sensor
-       interface.
+     - The AXI channel logic, which answers SLVERR the accesses that the
+       core reset meets (below). ``therm_alarm``. The sensor side of the
+       sensor interface.
    * - ``rst_axi_n``
      - The AXI channel logic only. Every AXI ready and ``s_axi_bvalid``,
        ``s_axi_rvalid`` are forced low. An access in progress gets no
@@ -1120,13 +1120,16 @@ holds no edge of the domain's clock, resets the domain as described.
        by a new conversion whose code is stored. SENSOR_DATA, which keeps its
        last code until then, and all other core state.
 
-An AXI access whose response is returned while the core is in reset is
-answered SLVERR. Two cases around a core reset are free. An access in
-progress when ``rst_core_n`` falls is answered OKAY if the core performed it
-before the reset (which then resets what it wrote), and SLVERR otherwise. An
-access presented within four ``clk_axi`` cycles after ``rst_core_n`` rises is
-either answered SLVERR and not performed, or answered OKAY and performed.
-Later accesses are performed normally.
+An access is in progress from the first transfer of its address or data
+until its response. An AXI access of which any part is taken while
+``rst_core_n`` is low is answered SLVERR and changes nothing. Two cases
+around a core reset are free. An access in progress when ``rst_core_n``
+falls is answered OKAY if the core performed it before the reset (which then
+resets what it wrote), and otherwise SLVERR with no effect, also when the
+rest of it is taken after the release. An access of which the first part is
+taken within four ``clk_axi`` cycles after ``rst_core_n`` rises is either
+answered SLVERR and not performed, or answered OKAY and performed. Accesses
+taken later are performed normally.
 
 Requests that meet
 ==================
