@@ -1122,12 +1122,13 @@ holds no edge of the domain's clock, resets the domain as described.
 
 An access is in progress from the first transfer of its address or data
 until its response. An AXI access of which any part is taken while
-``rst_core_n`` is low is answered SLVERR and changes nothing. Two cases
+``rst_core_n`` is low is answered SLVERR and changes nothing. So is an
+access in progress when ``rst_core_n`` falls that the core had not
+performed, also when the rest of it is taken after the release. Two cases
 around a core reset are free. An access in progress when ``rst_core_n``
-falls is answered OKAY if the core performed it before the reset (which then
-resets what it wrote), and otherwise SLVERR with no effect, also when the
-rest of it is taken after the release. An access of which the first part is
-taken within four ``clk_axi`` cycles after ``rst_core_n`` rises is either
+falls that the core performed before the reset is answered OKAY or SLVERR,
+and the reset then resets what it wrote. An access of which the first part
+is taken within four ``clk_axi`` cycles after ``rst_core_n`` rises is either
 answered SLVERR and not performed, or answered OKAY and performed. Accesses
 taken later are performed normally.
 
