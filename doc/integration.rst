@@ -223,6 +223,15 @@ a clock in its phase. ``therm_alarm`` is a level that follows the sensor's
 alarm within four ``clk_axi`` cycles, and the power controller must sample it
 on ``clk_axi`` or through a synchronizer of its own.
 
+``clk_sens`` must have a period of 10 ns or shorter, with ``clk_core`` at
+909 ps or longer. After a core reset the sensor interface shows the sensor
+busy (STATUS bit 3) for 63 ``clk_core`` cycles, 57 ns at 909 ps, to cover
+the time that a request level from before the reset can take to reach the
+sensor side and its busy level to come back. The 63 cycles are sized for
+those periods. If that time were longer, STATUS bit 3 could read 0 before
+the sensor side is idle, and a start written then could be lost (interface
+specification, section Thermal sensor).
+
 Inside the block, a chain of buffers before the ``clk_axi`` tree keeps the
 mean insertion delay of the ``clk_axi`` registers within 30 ps of that of
 the ``clk_core`` registers. On run ``eighth_full_pass`` the ``clk_axi``

@@ -1030,10 +1030,15 @@ SENSOR_DATA reads 0x000102A6 once STATUS bit 3 has fallen, since the
 simulation model gives the temperature code at the end of a conversion and
 every conversion that can be stored begins after the release.
 
-A core reset clears SENSOR_DATA and STATUS bits 3 and 4. The code of a
-conversion started before the core reset is never stored, and after the
-release STATUS bit 3 may read 1 until the sensor side has finished that
-conversion, within the bound above.
+A core reset clears SENSOR_DATA and STATUS bit 4. The code of a conversion
+started before the core reset is never stored. After every core reset,
+including the first, STATUS bit 3 reads 1 for 63 ``clk_core`` cycles after
+the core leaves reset (57 ns at the ``clk_core`` period of 0.909 ns), and
+then until the sensor side has finished any conversion begun for a request
+from before the reset, within the bound above. Once it reads 0 it stays 0
+until a start is written. The 63 cycles cover, for a ``clk_sens`` period of
+10 ns or shorter, the time that a request level from before the reset can
+take to reach the sensor side and its busy level to come back.
 
 ``therm_alarm`` is the sensor's alarm level through a two-flop synchronizer
 and one more flop, all in ``clk_axi``. It follows the alarm within four
