@@ -358,6 +358,8 @@ def test_writer_reset_pulses():
 
 def test_writer_core_reset_cutting_a_write():
     case = small_writer()
+    # STATUS bit 3 settles after the power-up reset first
+    case.wait(K.SENSOR_SETTLE_CYCLES)
     case.w(K.ADDR_MODE, 1)
     assert case.cut(1, 4, 150, 2, K.ADDR_CMD, K.OP_CLEAR, read_addr=K.ADDR_STATUS) == K.RESP_SLVERR
     assert case.text().splitlines()[-2:] == ["CUT 1 4 150 2", "WR 00c 00000001 f 2 004 00000000 x"]
