@@ -80,8 +80,10 @@ First review
        logic that discards it.
      - serious
      - Every ready and outgoing valid is forced low by the reset
-       synchronizer's asynchronously asserted output.
-     - bench run ``resets``
+       synchronizer's asynchronously asserted output, which rises only once
+       the logic reset has been applied and released, also after a pulse
+       that holds no clock edge.
+     - bench runs ``resets`` and ``short_resets``
      - passes
    * - DR-7
      - An AXI reset alone with dirty tiles resets the surface descriptors,
@@ -224,7 +226,9 @@ The specification's refinements of the plan were reviewed the same way.
        the old surface still in the cache.
      - serious
      - FLUSH writes back and invalidates every tile. BASE or PITCH may
-       change only after a FLUSH.
+       change only after a FLUSH. A descriptor write waits until every quad
+       accepted before it has been written, so that a miss uses the values
+       of the time its quad was accepted.
      - bench run ``commands``
      - passes
    * - 3
@@ -245,3 +249,55 @@ The specification's refinements of the plan were reviewed the same way.
        asynchronous output only gates ready and valid at the pins.
      - bench run ``resets``
      - bench passes; the reset structure is in rop_reset_sync
+
+Faults found in the RTL
+=======================
+
+These were found in the RTL after its first layouts, by working cases
+against the specification, and are repaired in the RTL. Each has a bench
+test that fails on the RTL before the repair (commit 33c9547) and passes
+after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 32 9 30 12 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R-1
+     - A reset pulse that holds no clock edge: the ports opened on the third
+       edge after the release, before the logic reset, and a write taken
+       then was dropped by it.
+     - serious
+     - The pin output of ``rop_reset_sync`` rises only after the logic
+       reset has been applied and released (DR-6).
+     - bench run ``short_resets``
+     - passes
+   * - R-2
+     - A BASE or PITCH write after a FLUSH, as allowed, moved a quad
+       accepted before the FLUSH whose miss was still waiting.
+     - serious
+     - A descriptor write waits for the quads accepted before it (second
+       review, row 2).
+     - bench run ``commands``
+     - passes
+   * - R-3
+     - An AXI access taken before a core reset and not yet passed to the
+       core was performed after the release.
+     - serious
+     - The AXI slave answers such an access SLVERR and never issues it.
+     - bench run ``short_resets``
+     - passes
+   * - R-4
+     - After a core reset, STATUS bit 3 read 0, then 1 with no start
+       written, and a start written on the 0 could be lost.
+     - serious
+     - The sensor interface shows busy for 63 ``clk_core`` cycles after the
+       release, longer than a request from before the reset takes to start
+       a conversion and show it busy.
+     - bench run ``sensor``
+     - passes
