@@ -266,6 +266,11 @@ inside the design, so only a test at the ports can catch a mutant there.
      - the same
      - 30 of 30 (3 more proved equivalent) / 18 of 20
      - ``perform`` and ``|stage_valid_q`` below
+   * - e36c0ec (the RTL with the four repairs of the design review's
+       section Faults found in the RTL)
+     - ``signoff run signoff/douai_rop.toml --only coverage,mutants -j 4``
+     - 30 of 30 (3 more proved equivalent) / 19 of 20
+     - ``perform`` below
 
 The survivor caught at ecf38e6, ``u_tile_tags.command_armed_q``
 loading 1 in place of ``command_valid_o``, lets a command start in the
@@ -280,7 +285,9 @@ the quad must reach its own tile with no L2 traffic in either order. With
 the mutant, the quad on edge 6 is written into the command's tile, or misses
 and fills its own tile a second time; the run fails.
 
-Two survivors remain. Neither changes the block's ports:
+Sign-off draws its mutants from the RTL, so the set changes with it: at
+e36c0ec ``|stage_valid_q`` was not drawn, and ``perform`` survived again.
+The two survivors seen so far, neither of which changes the block's ports:
 
 .. list-table::
    :header-rows: 1
