@@ -83,6 +83,12 @@ if {$sram_outside > 0} {
 # Port registers within reach of their clock's mean (flow/clock_port_skew.tcl)
 source $::env(FLOW_DIR)/clock_port_skew.tcl
 set port_over [port_skew_repair $block]
+# Port registers still far, in groups on a leaf net: a leaf buffer of their
+# own one tree level up or down (flow/clock_port_branch.tcl)
+if {$port_over > 0} {
+  source $::env(FLOW_DIR)/clock_port_branch.tcl
+  set port_over [port_branch_repair $block $::port_skew_limit_ps]
+}
 if {$port_over > 0} {
   puts "cts_post: WARNING $port_over port registers over $::port_skew_limit_ps ps from their clock's mean"
 }
