@@ -692,6 +692,19 @@ The clock tree stage is built as follows (``flow/cts_pre.tcl``,
    takes at most two such registers (``flow/clock_port_skew.tcl``).
    Sign-off holds them to 45.5 ps (5% of the period); on run
    ``eighth_full_pass`` ``u_frag_in.skid_q[263]`` read 59.9 ps at SS.
+#. Port registers still over 30 ps after those moves, in groups of one
+   leaf net and one side of the mean, get a leaf buffer of their own
+   (``flow/clock_port_branch.tcl``). A late group's buffer is fed from the
+   net above its leaf buffer's driver, which takes one buffer stage out of
+   its path, and one level higher again if the group is still late; it
+   stands 10 um from that net's driver toward the group, so that the long
+   wire lies on its own net and not on the upper net, whose other branches
+   it would delay. An early group's buffer is fed from its own leaf net,
+   which adds a stage. A move that leaves a group farther from the mean is
+   undone. On run ``thirteenth_full_pass``'s tree (placement parasitics)
+   the port registers over 30 ps went from 88 (farthest 55.0 ps, a late
+   branch at the east edge) to 2 (30.7 ps), in a trial on the database
+   saved before the step.
 #. The scan chains are ordered by leaf clock net
    (``flow/scan_restitch.tcl``). The chains were stitched by location
    before the tree existed, and on run ``eighth_full_pass`` the project's
