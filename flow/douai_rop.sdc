@@ -5,8 +5,14 @@ source constraints/environment.sdc
 source constraints/func_ports.sdc
 source constraints/asynchronous.sdc
 
-# test_mode and scan_en change only between modes, never while the clocks run
-# at speed, and sign-off holds both by case analysis. Their paths, some of
-# which reach the outputs through the reset bypass, are left out of setup
-# here; hold stays timed.
+# test_mode changes only between modes, and scan_en only in the test mode,
+# whose clocks run at 5 ns; the functional mode holds both at 0. Their paths,
+# some of which reach the outputs through the reset bypass, are left out of
+# setup here: the shift mode's constraints time scan_en's setup against the
+# 5 ns clocks with a 1.5 ns budget. Hold stays timed.
 set_false_path -setup -from [get_ports {test_mode scan_en}]
+
+# scan_en's hold at the clk_sens scan flops, against clk_sens as the shift
+# mode times it. Its delay against clk_core (func_ports.sdc) leaves them out,
+# since the crossing constraints have no hold check from clk_core to clk_sens
+set_input_delay {*}$sens_arrival -min 0 -add_delay [get_ports scan_en]
