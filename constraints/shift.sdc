@@ -5,9 +5,11 @@ create_clock -name clk_sens -period 5000 [get_ports clk_sens]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan shift: chains selected and clock gates opened through their test enable
+# Test mode: clock gates opened through their test enable and the reset
+# synchronizers bypassed. scan_en is left free, so that this mode times both
+# shift (scan_en 1) and capture (scan_en 0) at the shift clocks' 5 ns, and
+# the change of scan_en between them
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/environment.sdc
 
@@ -40,6 +42,18 @@ set_input_delay {*}$sens_arrival -max 1500 $sens_inputs
 set_input_delay {*}$sens_arrival -min 0 $sens_inputs
 set_output_delay {*}$sens_arrival -max 1500 $sens_outputs
 set_output_delay {*}$sens_arrival -min 0 $sens_outputs
+
+# scan_en drives the scan enable of every scan flop, in all three domains, and
+# has the shift budget against each domain's clock: clk_core's (above) for
+# the clk_core and clk_axi flops, clk_sens's for the clk_sens flops. The
+# crossing bounds between clk_sens and the other clocks (asynchronous.sdc)
+# would hold each of these delays to 909 ps at the other domain's flops, a
+# requirement that the budget, 1.5 ns, already exceeds; so each delay times
+# only its own domain's flops
+set_input_delay {*}$sens_arrival -max 1500 -add_delay [get_ports scan_en]
+set_input_delay {*}$sens_arrival -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_sens]
+set_false_path -from [get_clocks clk_sens] -through [get_ports scan_en] -to [get_clocks {clk_core clk_axi}]
 
 # In shift the reset synchronizers are bypassed and the tester holds the
 # resets steady while the chains shift, so they are bounded to the registers
