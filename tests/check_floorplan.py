@@ -22,14 +22,18 @@ CORRIDOR_UM = 12.0
 TRACK_UM = 0.048
 KEEPOUT_UM = 3.0
 SRAM = "fakeregfile_128x64"
-# South row upright (pins west R0, east MY); north row mirrored about x (MX, R180),
-# so that both rows' clock pins face the core
-ORIENTS = ("R0", "MY", "MX", "R180")
+# Both rows upright (the plan, section Macros): R0 with the pins west, MY with
+# the pins east, so that the read data pins, lowest on the pin edge, face the
+# core. Each row runs west to east MY R0 MY R0 ..., its pairs back to back and
+# its pin edges facing across the channels
+ORIENTS = ("R0", "MY")
 SENSOR = "therm_sensor"
 SIGNAL_TOP_LAYER = "M7"
 SENSOR_SIGNAL_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 NORTH_ROW = ["dep", "dep", "dep", "ptr", "ptr", "ptr", "dep", "dep", "dep"]
 SOUTH_ROW = ["col"] * 8
+NORTH_ORIENTS = ["MY", "R0"] * 4 + ["MY"]
+SOUTH_ORIENTS = ["MY", "R0"] * 4
 PIN_EDGES = [("frag_*", "west"), ("l2_*", "east"), ("*", "south")]
 SCAN_EXEMPT = re.compile(r"^u_\w*reset_sync\.")
 CHAIN_CLOCKS = ["clk_core"] * 14 + ["clk_axi", "clk_sens"]
@@ -105,10 +109,12 @@ def sram_kind(inst):
     return (match.group(1), int(match.group(2))) if match else (None, None)
 
 
-def check_row(report, name, insts, kinds, edge_ok, centre, um):
+def check_row(report, name, insts, kinds, orients, edge_ok, centre, um):
     row = sorted(insts, key=lambda inst: inst.getBBox().xMin())
     found = [sram_kind(inst)[0] for inst in row]
     report.check(found == kinds, f"{name} row holds {len(kinds)} SRAMs in plane order", " ".join(str(k) for k in found))
+    found = [inst.getOrient() for inst in row]
+    report.check(found == orients, f"{name} row upright, west to east {' '.join(orients)}", " ".join(found))
     report.check(all(edge_ok(inst.getBBox()) for inst in row), f"{name} row flush with the {name} edge")
     channels = []
     for left, right in zip(row, row[1:]):
@@ -116,12 +122,12 @@ def check_row(report, name, insts, kinds, edge_ok, centre, um):
         pair = (left.getOrient(), right.getOrient())
         middle = (left.getBBox().xMax() + right.getBBox().xMin()) / 2
         if 0 <= gap * um < TRACK_UM:
-            ok, what = pair in (("R0", "MY"), ("MX", "R180")), "back edges abut (within one M5 track pitch)"
+            ok, what = pair == ("R0", "MY"), "back edges abut (within one M5 track pitch)"
         elif 0 <= gap * um - CHANNEL_UM < TRACK_UM:
-            ok, what = pair in (("MY", "R0"), ("R180", "MX")), "pin edges face across a channel"
+            ok, what = pair == ("MY", "R0"), "pin edges face across a channel"
             channels.append((left.getBBox().xMax(), left.getBBox().yMin(), right.getBBox().xMin(), left.getBBox().yMax()))
         elif 0 <= gap * um - CORRIDOR_UM < TRACK_UM and abs(middle - centre) * um < 4 * TRACK_UM:
-            ok, what = pair in (("R0", "MY"), ("MX", "R180")), "back edges on the pin corridor"
+            ok, what = pair == ("R0", "MY"), "back edges on the pin corridor"
         else:
             ok, what = False, f"a gap of {gap * um:.3f} um"
         report.check(ok, f"{name} row {plain(left.getName())} | {plain(right.getName())}", f"{what}, {pair[0]} {pair[1]}")
@@ -144,9 +150,8 @@ def sram_pins_off_track(inst, um):
                     continue
                 x = (box.xMin() + box.xMax()) / 2
                 y = (box.yMin() + box.yMax()) / 2
-                x = bbox.xMin() + x if inst.getOrient() in ("R0", "MX") else bbox.xMax() - x
-                y = bbox.yMin() + y if inst.getOrient() in ("R0", "MY") else bbox.yMax() - y
-                centre = (x * um, y * um)
+                x = bbox.xMin() + x if inst.getOrient() == "R0" else bbox.xMax() - x
+                centre = (x * um, (bbox.yMin() + y) * um)
                 if any(abs((c - 0.012) / TRACK_UM - round((c - 0.012) / TRACK_UM)) > 1e-3 for c in centre):
                     off.append(mterm.getName())
     return off
@@ -158,14 +163,14 @@ def check_macros(report, block, um):
     centre_x = (die.xMin() + die.xMax()) / 2
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
     report.check(len(srams) == 17, "17 SRAMs", str(len(srams)))
-    report.check(all(inst.getOrient() in ORIENTS for inst in srams), "SRAMs upright or mirrored about x (R0, MY, MX, R180)",
+    report.check(all(inst.getOrient() in ORIENTS for inst in srams), "SRAMs upright (R0 or MY)",
                  " ".join(sorted({inst.getOrient() for inst in srams})))
     report.check(all(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for inst in srams), "SRAMs fixed")
     north = [inst for inst in srams if sram_kind(inst)[0] in ("ptr", "dep")]
     south = [inst for inst in srams if sram_kind(inst)[0] == "col"]
-    channels = check_row(report, "north", north, NORTH_ROW,
+    channels = check_row(report, "north", north, NORTH_ROW, NORTH_ORIENTS,
                          lambda box: 0 <= (core.yMax() - box.yMax()) * um < TRACK_UM, centre_x, um)
-    channels += check_row(report, "south", south, SOUTH_ROW,
+    channels += check_row(report, "south", south, SOUTH_ROW, SOUTH_ORIENTS,
                           lambda box: 0 <= (box.yMin() - core.yMin()) * um < TRACK_UM, centre_x, um)
     off_track = [f"{plain(inst.getName())}/{pin}" for inst in srams for pin in sram_pins_off_track(inst, um)]
     report.check(not off_track, "SRAM signal pin centres on the M4 and M5 tracks",

@@ -27,7 +27,7 @@ CHECKS_CLOCK_REPORT = set -o pipefail; mkdir -p $(CHECKS_OUT); \
 
 CHECKS_TESTS := tests/test_check_utilization.py tests/test_check_slvt.py tests/test_check_reserved_tracks.py \
 	tests/test_check_sensor_keepout.py tests/test_check_sensor_ir.py tests/test_check_clocks.py \
-	tests/test_check_blend_ring.py tests/test_eco_vt.py tests/test_check_supplies.py
+	tests/test_check_blend_ring.py tests/test_eco_vt.py tests/test_check_supplies.py tests/test_check_floorplan.py
 
 .PHONY: checks checks-utilization checks-slvt checks-reserved-tracks checks-keepout checks-blend-ring \
 	checks-sensor-ir checks-clocks-ss checks-clocks-ff checks-test checks-supplies
