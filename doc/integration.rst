@@ -131,10 +131,15 @@ holds every pin of the database it is given to its edge (section `Abstract`_).
      - 1
      - ``clk_axi``
    * - south
-     - ``test_mode``, ``scan_en``
+     - ``test_mode``
      - in
-     - 2
+     - 1
      - static
+   * - south
+     - ``scan_en``
+     - in
+     - 1
+     - ``clk_core`` and ``clk_sens`` in test mode
    * - south
      - ``scan_in[15:0]``
      - in
@@ -395,7 +400,7 @@ have typical views alone.
      - south
    * - ``test_mode``, ``scan_en``
      - ``clk_core``
-     - 410 ps
+     - 410 ps (not timed: held at 0)
      - south
    * - ``scan_in[13:0]``, ``scan_out[13:0]``
      - ``clk_core``
@@ -417,10 +422,16 @@ have typical views alone.
      - its domain's clock at 5 ns
      - 1.5 ns
      -
+   * - ``scan_en``, in ``shift``
+     - ``clk_core`` and ``clk_sens`` at 5 ns
+     - 1.5 ns
+     - south
 
 The fragment budget is the largest because the crossbar is far from the
 slice in both directions. In ``func`` sign-off holds ``test_mode`` and
-``scan_en`` at 0 by case analysis.
+``scan_en`` at 0 by case analysis, so their ``func`` budget is not timed.
+In ``shift`` only ``test_mode`` is held (at 1); ``scan_en`` is timed (section
+`Scan`_).
 
 Sign-off checks each port register's clock arrival against the mean, at
 most 45.5 ps (5% of the period). On run ``eighth_full_pass`` one of the
@@ -652,6 +663,27 @@ With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset
 ports control the reset of every domain directly. The reset synchronizers
 and the alarm path are not scanned, and ``therm_alarm`` follows the sensor
 during scan too.
+
+``scan_en`` drives the scan enable of every scan flop (about 19,000 pins)
+and changes between shift and capture while the clocks run, so the
+``shift`` constraints hold only ``test_mode`` (at 1) and leave ``scan_en``
+free: that mode times shift, capture and the change of ``scan_en`` at the
+5 ns clocks. ``scan_en`` has the shift budget, 1.5 ns maximum and 0 minimum,
+against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops and
+against ``clk_sens`` at the ``clk_sens`` scan flops, each counted from that
+clock's mean arrival at the block's registers. Two false paths keep each
+delay to its own flops, since the crossing constraints would bound the
+other clock's delay to 909 ps. No multicycle path is set. The chip must
+therefore hold ``scan_en`` until each of those clocks' mean arrival and
+settle it within 1.5 ns after it.
+
+The flow builds the ``scan_en`` tree for slew and fanout, and its
+constraints time the tree's hold, so that the flow repairs it: against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops
+(the check that ``shift`` makes) and against ``clk_sens`` at the
+``clk_sens`` scan flops. It does not time its setup, for which ``shift``
+leaves 3.5 ns less the setup time and uncertainty. The insertion delay of
+``scan_en`` from the pin to the scan flops, and its slack in ``shift``, are
+to be taken from the routed run; none has been measured.
 
 Hand-off views
 ==============
