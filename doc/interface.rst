@@ -84,9 +84,9 @@ period from its pin into the block, as every asynchronous input is.
    * - ``scan_en``
      - in
      - 1
-     - static
-     - 410 ps
-     - 0 in functional operation
+     - ``clk_core``, ``clk_sens``
+     - 1.5 ns in scan
+     - 0 in functional operation; 1 to shift, 0 to capture in scan
    * - ``scan_in[15:0]``
      - in
      - 16

@@ -349,8 +349,9 @@ Modes
      - ``clk_core`` 0.909 ns, ``clk_axi`` 1.818 ns, ``clk_sens`` 10 ns.
        Port budgets as in the integration notes.
    * - ``shift``
-     - 1, 1
-     - Scan shift at 200 MHz: every clock 5.0 ns, every port 1.5 ns.
+     - 1, free
+     - Scan shift and capture at 200 MHz: every clock 5.0 ns, every port
+       1.5 ns, ``scan_en`` against ``clk_core`` and ``clk_sens``.
 
 Full scan uses the inverting scan flop of the kit (SDFH, QN output only), in
 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location
@@ -359,7 +360,8 @@ synchronizer's first stage. The reset synchronizers and the alarm path are
 not scanned. The chains end on ungated flops near the south edge, so that
 ``scan_out`` meets the 410 ps budget in ``func`` too. The flow's constraints
 leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold
-repair, and the sign-off modes hold them by case analysis.
+repair. ``func`` holds both at 0 by case analysis; ``shift`` holds
+``test_mode`` at 1 and times ``scan_en`` (integration notes, section Scan).
 
 Floorplan
 =========
