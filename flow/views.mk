@@ -30,7 +30,7 @@ VIEWS_LOGS := $(VIEWS_DIR)/logs
 VIEWS_SCRIPTS := flow/views
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE).$(corner).spef)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_BASE).$(mode).sdc)
-VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE).$(corner).lib)
+VIEWS_LIB := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BASE).$(corner).lib $(VIEWS_BASE).$(corner).min.lib)
 VIEWS_TIMING_INPUTS := $(VIEWS_WORK)/libraries.tcl $(VIEWS_SCRIPTS)/load.tcl $(VIEWS_SCRIPTS)/generated.tcl \
   $(if $(filter extracted,$(VIEWS_PARASITICS)),$(VIEWS_SPEF))
 
@@ -101,12 +101,17 @@ $(VIEWS_BASE).%.sdc: constraints/%.sdc $(wildcard constraints/*.sdc) $(VIEWS_ODB
 	  exit $${PIPESTATUS[0]}
 
 # One session a corner: with several corners loaded, write_timing_model gives
-# every corner the slow clock-to-output
-$(VIEWS_BASE).%.lib: $(VIEWS_BASE).$(VIEWS_MODEL_MODE).sdc $(VIEWS_ODB) $(VIEWS_TIMING_INPUTS) \
-  $(VIEWS_SCRIPTS)/write_timing_model.tcl
-	$(VIEWS_ENV) VIEWS_SESSION_CORNERS=$* VIEWS_MODE=$(VIEWS_MODEL_MODE) \
-	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/write_timing_model.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_model_$*.log; \
-	  exit $${PIPESTATUS[0]}
+# every corner the slow clock-to-output. The session writes the model and its
+# minimum-delay view
+define VIEWS_MODEL_RULE
+$(VIEWS_BASE).$(1).lib $(VIEWS_BASE).$(1).min.lib &: $(VIEWS_BASE).$(VIEWS_MODEL_MODE).sdc $(VIEWS_ODB) \
+  $(VIEWS_TIMING_INPUTS) $(VIEWS_SCRIPTS)/write_timing_model.tcl $(VIEWS_SCRIPTS)/min_timing_model.tcl \
+  $(VIEWS_SCRIPTS)/port_timing.tcl
+	$(VIEWS_ENV) VIEWS_SESSION_CORNERS=$(1) VIEWS_MODE=$(VIEWS_MODEL_MODE) \
+	  $(VIEWS_OPENROAD) $(VIEWS_SCRIPTS)/write_timing_model.tcl 2>&1 | tee $(VIEWS_LOGS)/timing_model_$(1).log; \
+	  exit $$$${PIPESTATUS[0]}
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call VIEWS_MODEL_RULE,$(corner))))
 
 $(VIEWS_BASE).lef: $(VIEWS_ODB) $(VIEWS_SCRIPTS)/write_abstract.tcl $(VIEWS_SCRIPTS)/abstract_lef.py
 	mkdir -p $(VIEWS_WORK) $(VIEWS_LOGS)
@@ -161,7 +166,8 @@ $(VIEWS_WORK)/flat.%.tsv: $(VIEWS_FLAT_SOURCES) $(VIEWS_ODB) $(VIEWS_TIMING_INPU
 	  exit $${PIPESTATUS[0]}
 endif
 
-$(addprefix views-check-model-,$(VIEWS_CORNERS)): views-check-model-%: $(VIEWS_BASE).%.lib $(VIEWS_WORK)/flat.%.tsv
+$(addprefix views-check-model-,$(VIEWS_CORNERS)): views-check-model-%: $(VIEWS_BASE).%.lib $(VIEWS_BASE).%.min.lib \
+  $(VIEWS_WORK)/flat.%.tsv
 	$(VIEWS_CHECK_START) python3 $(VIEWS_SCRIPTS)/check_timing_model.py $^ $(VIEWS_CHECK_LOG)
 
 views-check-sensor: $(VIEWS_SENSOR_FILES)

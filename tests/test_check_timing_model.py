@@ -1,5 +1,5 @@
-"""The timing model check passes on a small block's model and fails on models written the wrong way,
-and on damaged copies."""
+"""The timing model check passes on a small block's model and its minimum-delay view, and fails on
+models written the wrong way, and on damaged copies of either."""
 import os
 import re
 import shutil
@@ -23,13 +23,20 @@ def run(*command, env=None):
     return result.returncode, result.stdout + result.stderr
 
 
-def model(folder, name, corners, corner, clock_drivers=False):
-    path = folder / f"{name}.lib"
+def write_model(folder, name, corners, corner, clock_drivers=False, plain_sdc=False):
+    path, min_path = folder / f"{name}.lib", folder / f"{name}.min.lib"
     status, out = run("sta", "-no_splash", "-exit", os.path.join(CASE, "write_model.tcl"),
                       env={"MODEL_CORNERS": corners, "MODEL_CORNER": corner,
-                           "MODEL_CLOCK_DRIVERS": "1" if clock_drivers else "0", "MODEL_OUT": str(path)})
-    assert status == 0 and path.exists(), out
-    return path
+                           "MODEL_CLOCK_DRIVERS": "1" if clock_drivers else "0", "MODEL_OUT": str(path),
+                           "MODEL_MIN_OUT": str(min_path), "MODEL_PLAIN_SDC": "1" if plain_sdc else "0"})
+    return status, out, path, min_path
+
+
+def model(folder, name, corners, corner, clock_drivers=False):
+    """The model and its minimum-delay view."""
+    status, out, path, min_path = write_model(folder, name, corners, corner, clock_drivers)
+    assert status == 0 and path.exists() and min_path.exists(), out
+    return path, min_path
 
 
 def signoff_folder(folder):
@@ -53,8 +60,8 @@ def flat(signoff, out, corner):
                     "FLAT_MODE": "func", "FLAT_OUT": str(out), "VIEWS_ROOT": CASE})
 
 
-def check(library, figures):
-    return run("python3", "flow/views/check_timing_model.py", str(library), str(figures))
+def check(libraries, figures):
+    return run("python3", "flow/views/check_timing_model.py", *map(str, libraries), str(figures))
 
 
 @pytest.fixture(scope="module")
@@ -76,6 +83,11 @@ def test_model_of_one_corner_passes(case, corner):
     assert status == 0, out
     assert "PASS  setup of 8 port edges" in out
     assert "PASS  clock_to_output of 4 port edges" in out
+    assert "PASS  earliest clock_to_output of 4 port edges" in out
+    assert "PASS  minimum-delay view's setup and hold arcs are the model's: 16 arcs" in out
+    # frag_ready is launched by two registers, one of them two buffers further
+    assert re.search(r"INFO  the earliest clock to output is up to [1-9][0-9]\.[0-9] ps before the latest \(frag_ready\)",
+                     out), out
 
 
 def test_model_with_clock_drivers_fails(case, tmp_path):
@@ -96,11 +108,13 @@ def test_model_of_other_corner_fails(case):
     assert status == 1, out
 
 
-def edited(case, tmp_path, change):
-    text = case["model"]["slow"].read_text()
+def edited(case, tmp_path, change, view=0):
+    """The slow model with its model (view 0) or its minimum-delay view (view 1) changed."""
+    libraries = list(case["model"]["slow"])
     copy = tmp_path / "damaged.lib"
-    copy.write_text(change(text))
-    return check(copy, case["flat"]["slow"])
+    copy.write_text(change(libraries[view].read_text()))
+    libraries[view] = copy
+    return check(libraries, case["flat"]["slow"])
 
 
 def test_shifted_setup_fails(case, tmp_path):
@@ -143,3 +157,60 @@ def test_missing_signoff_libraries_fails(case, tmp_path):
     status, out = flat(signoff, tmp_path / "flat.tsv", "slow")
     assert status != 0, out
     assert "no Liberty list" in out
+
+
+def test_latest_as_earliest_fails(case, tmp_path):
+    """A minimum-delay view that keeps the model's latest clock to output, as the model alone gives it."""
+    status, out = edited(case, tmp_path, lambda text: case["model"]["slow"][0].read_text(), view=1)
+    assert status == 1, out
+    assert "PASS  clock_to_output of 4 port edges" in out
+    assert "FAIL  earliest clock_to_output of 4 port edges within -1 to +15 ps of flat timing" in out
+    assert "worst frag_ready clk_core rise" in out
+
+
+def test_earlier_view_fails(case, tmp_path):
+    def earlier(text):
+        match = re.search(r'(pin\("s_axi_awready"\).*?cell_rise\(template_\d+\) \{\s*index_1\("[^"]*"\);\s*values\(")'
+                          r'([^"]*)', text, flags=re.S)
+        values = ",".join(f"{float(value) - 3:.5f}" for value in match.group(2).split(","))
+        return text[:match.start(2)] + values + text[match.end(2):]
+    status, out = edited(case, tmp_path, earlier, view=1)
+    assert status == 1, out
+    # The view agreed within 0.5 ps, so the moved table now lies 2.5 to 3.5 ps before flat timing
+    assert re.search(r"FAIL  earliest clock_to_output of 4 port edges within -1 to \+15 ps of flat timing: "
+                     r"model less flat -(2\.[5-9]|3\.[0-4])\d to [-+][0-9.]+ ps; worst s_axi_awready clk_axi rise rise", out), out
+
+
+def test_view_with_other_hold_fails(case, tmp_path):
+    def shift(text):
+        match = re.search(r'(timing_type : hold_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-0-9.]+)', text)
+        return text[:match.start(2)] + f"{float(match.group(2)) + 0.5:.5f}" + text[match.end(2):]
+    status, out = edited(case, tmp_path, shift, view=1)
+    assert status == 1, out
+    assert "FAIL  minimum-delay view's setup and hold arcs are the model's: 1 differ" in out
+
+
+def test_view_from_other_conditions_is_not_written(tmp_path):
+    """With the port loads, delays and derates read, the session's arrivals are not the model's."""
+    status, out, _, min_path = write_model(tmp_path, "plain", "slow", "slow", plain_sdc=True)
+    assert status != 0, out
+    assert "the constraints differ from write_timing_model's conditions" in out
+    assert not min_path.exists()
+
+
+def chip_arrivals(model, min_model):
+    status, out = run("sta", "-no_splash", "-exit", os.path.join(CASE, "chip.tcl"),
+                      env={"CHIP_MODEL": str(model), "CHIP_MIN_MODEL": str(min_model) if min_model else ""})
+    assert status == 0, out
+    return {side: float(value) for side, value in re.findall(r"chip: (max|min) arrival at ready_capture/D ([-0-9.]+) ps", out)}
+
+
+def test_chip_hold_takes_the_earliest(case):
+    """The chip that reads the view for minimum-delay analysis times hold with the earliest clock to
+    output, and its setup as with the model alone."""
+    model, min_model = case["model"]["slow"]
+    alone = chip_arrivals(model, None)
+    both = chip_arrivals(model, min_model)
+    assert abs(alone["max"] - alone["min"]) < 5.0, alone
+    assert abs(both["max"] - alone["max"]) < 0.01, (alone, both)
+    assert both["min"] < alone["min"] - 50.0, (alone, both)

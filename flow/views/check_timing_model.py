@@ -1,17 +1,24 @@
-"""Holds the block's Liberty timing model to flat timing of the block at the same corner.
+"""Holds the block's Liberty timing model and its minimum-delay view to flat timing of the block
+at the same corner.
 
-usage: python3 flow/views/check_timing_model.py MODEL.lib FLAT.tsv
-FLAT.tsv is written by flow/views/flat_timing.tcl. Every setup and hold arc of an input and
-every clock-to-output arc of an output must have its flat figure, and the reverse, within the
-tolerance (the plan, section Timing model check). Clock-to-output tables are read as a timer
-reads them: at the load that the constraints give the output, plus the pin's own capacitance.
+usage: python3 flow/views/check_timing_model.py MODEL.lib MIN_MODEL.lib FLAT.tsv
+MIN_MODEL.lib is the minimum-delay view (flow/views/min_timing_model.tcl), FLAT.tsv is written by
+flow/views/flat_timing.tcl. Every setup and hold arc of an input and every clock-to-output arc of
+an output must have its flat figure, and the reverse, within the tolerance (the plan, section
+Timing model check): the model's clock to output against the latest arrival, the minimum-delay
+view's against the earliest. The view's other arcs must be the model's. Clock-to-output tables are
+read as a timer reads them: at the load that the constraints give the output, plus the pin's own
+capacitance.
 """
 import re
 import sys
 import traceback
 
 # Model less flat, in ps (the plan, section Timing model check)
-TOLERANCES_PS = {"setup": (-1.0, 1.0), "hold": (-1.0, 1.0), "clock_to_output": (-1.0, 15.0)}
+TOLERANCES_PS = {"setup": (-1.0, 1.0), "hold": (-1.0, 1.0), "clock_to_output": (-1.0, 15.0),
+                 "earliest clock_to_output": (-1.0, 15.0)}
+# The minimum-delay view's arcs other than clock to output, against the model's, in ps
+SAME_PS = 0.001
 CHECKS = {"setup_rising": ("setup", "rise"), "setup_falling": ("setup", "fall"),
           "hold_rising": ("hold", "rise"), "hold_falling": ("hold", "fall")}
 LAUNCHES = {"rising_edge": "rise", "falling_edge": "fall"}
@@ -153,6 +160,7 @@ def flat_figures(path):
                     figures[(words[0], words[1], words[2], words[3], words[4])] = float(words[5])
                 elif words[0] == "clock_to_output" and len(words) == 7:
                     figures[(words[0], words[1], words[2], words[3], words[4])] = float(words[5])
+                    figures[("earliest clock_to_output", *words[1:5])] = float(words[6])
                     spreads.append((float(words[5]) - float(words[6]), words[1]))
                 else:
                     raise ValueError
@@ -170,12 +178,17 @@ def flat_figures(path):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) != 4:
         print(__doc__)
         return 2
-    flat, loads, spreads = flat_figures(argv[2])
+    flat, loads, spreads = flat_figures(argv[3])
     model, insertions, others = model_arcs(argv[1], loads)
-    print(f"INFO  {len(model)} model figures, {len(flat)} flat figures; {insertions} clock insertion arcs not compared")
+    minimum, min_insertions, min_others = model_arcs(argv[2], loads)
+    print(f"INFO  {len(model)} model figures, {len(minimum)} minimum-delay view figures, {len(flat)} flat figures; "
+          f"{insertions} clock insertion arcs not compared")
+    # The view's clock to output is the earliest; its other arcs are the model's
+    for key in [key for key in minimum if key[0] == "clock_to_output"]:
+        model[("earliest clock_to_output", *key[1:])] = minimum.pop(key)
 
     failures = 0
     for kind, (low, high) in TOLERANCES_PS.items():
@@ -201,13 +214,22 @@ def main(argv):
         failures += 0 if passed else 1
         print(f"{'PASS' if passed else 'FAIL'}  {kind} of {len(both)} port edges within {low:+g} to {high:+g} ps "
               f"of flat timing: {'; '.join(detail) if detail else 'no figure'}")
-    if others:
-        failures += 1
-        print(f"FAIL  {len(others)} arcs of a kind that the check does not compare, e.g. {others[0]}")
+    checks = {key: value for key, value in model.items() if key[0] in ("setup", "hold")}
+    unlike = sorted(key for key in set(checks) | set(minimum)
+                    if key not in checks or key not in minimum or abs(checks[key] - minimum[key]) > SAME_PS)
+    passed = bool(minimum) and not unlike and min_insertions == insertions
+    failures += 0 if passed else 1
+    detail = f"{len(unlike)} differ, e.g. {' '.join(unlike[0])}" if unlike else f"{len(minimum)} arcs"
+    if min_insertions != insertions:
+        detail += f"; {min_insertions} clock insertion arcs, the model {insertions}"
+    print(f"{'PASS' if passed else 'FAIL'}  minimum-delay view's setup and hold arcs are the model's: {detail}")
+    for name, found in (("model", others), ("minimum-delay view", min_others)):
+        if found:
+            failures += 1
+            print(f"FAIL  {len(found)} arcs of the {name} of a kind that the check does not compare, e.g. {found[0]}")
     if spreads:
         spread, port = max(spreads)
-        print(f"INFO  the model gives each output its latest clock to output; the earliest is up to "
-              f"{spread:.1f} ps sooner ({port})")
+        print(f"INFO  the earliest clock to output is up to {spread:.1f} ps before the latest ({port})")
     print(f"{'FAIL' if failures else 'PASS'}: {failures} of the timing model checks failed")
     return 1 if failures else 0
 

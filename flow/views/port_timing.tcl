@@ -40,10 +40,12 @@ proc port_timing::edge_name {edge} {
   expr {[$edge transition] eq "^" || [$edge transition] eq "rise" ? "rise" : "fall"}
 }
 
-# Latest and earliest arrival at each output, by launching clock edge
-proc port_timing::outputs {out} {
+# Latest and earliest arrival at each output, by launching clock edge: a
+# dictionary from {PORT CLOCK CLOCK_EDGE OUTPUT_EDGE} to {LATEST EARLIEST},
+# in seconds after the clock edge
+proc port_timing::output_arrivals {} {
   set clocks [lmap clock [all_clocks] {get_name $clock}]
-  set count 0
+  set arrivals {}
   sta::worst_slack_cmd max
   foreach port [ports output] {
     set pin [sta::get_port_pin_error port $port]
@@ -73,10 +75,18 @@ proc port_timing::outputs {out} {
       lassign $key clock clock_edge output_edge side
       if {$side ne "max"} continue
       set earliest [dict get $found [list $clock $clock_edge $output_edge min]]
-      puts $out [join [list clock_to_output [get_full_name $port] $clock $clock_edge $output_edge \
-        [ps $latest] [ps $earliest]] \t]
-      incr count
+      dict set arrivals [list [get_full_name $port] $clock $clock_edge $output_edge] [list $latest $earliest]
     }
+  }
+  return $arrivals
+}
+
+proc port_timing::outputs {out} {
+  set count 0
+  dict for {key times} [output_arrivals] {
+    lassign $times latest earliest
+    puts $out [join [list clock_to_output {*}$key [ps $latest] [ps $earliest]] \t]
+    incr count
   }
   return $count
 }
