@@ -730,9 +730,15 @@ and the sensor views names its generator and database in its first line.
        each clock on a port, a ``-max`` and a ``-min`` delay on every other
        port or, for the resets, a ``set_max_delay`` from it.
    * - ``douai_rop.CORNER.lib``
-     - Timing model for ``slow``, ``typical`` and ``fast``.
+     - Timing model for ``slow``, ``typical`` and ``fast``, with the latest
+       clock to output, for maximum-delay (setup) analysis.
      - ``check_timing_model.py``: every setup, hold and clock-to-output arc
        against flat timing at the same corner (below).
+   * - ``douai_rop.CORNER.min.lib``
+     - Minimum-delay view of each corner's model: the earliest clock to
+       output, for minimum-delay (hold) analysis.
+     - ``check_timing_model.py``: every clock-to-output arc against the
+       earliest arrival in flat timing; the other arcs are the model's.
    * - ``douai_rop.lef``
      - Abstract: outline, pins, obstructions.
      - ``check_abstract.py`` (below).
@@ -790,17 +796,46 @@ The arcs therefore carry no on-chip variation, and the chip must derate the
 block's arcs, checks included, as it derates its own cells. The
 clock-to-output arcs include the block's clock insertion delay; with ideal
 clocks OpenSTA takes that insertion out again (seen on the small test
-block), so the chip must time the block with propagated clocks. Each output has one
-clock-to-output, the latest, which the chip's hold checks on that output use
-too. The SRAM has a typical view alone, so its delays in the slow and fast
-models are typical ones.
+block), so the chip must time the block with propagated clocks. The SRAM
+has a typical view alone, so its delays in the slow and fast models are
+typical ones.
 
-``check_timing_model.py`` compares each model with flat timing of the block
-at the same corner (``flat_timing.tcl``, in OpenSTA), on sign-off's netlist,
-SPEF and Liberty of that corner, in the conditions in which the model is
-written. The tolerance and its reasons are in the plan (section Timing model
-check): setup and hold within 1 ps, and clock to output no more than 1 ps
-earlier and 15 ps later than flat timing.
+``write_timing_model`` gives each output one clock-to-output arc for each
+launching clock edge, from the latest arrival at the output. An output whose
+registers lie apart, or that several registers reach through different
+logic, arrives earlier on its fastest path, and a hold check at the chip's
+first register after the output needs that earliest arrival. The same
+session therefore writes a second file for the corner,
+``douai_rop.CORNER.min.lib`` (``flow/views/min_timing_model.tcl``): the model
+with each clock-to-output table moved by the earliest less the latest
+arrival of that output, clock edge and output edge, measured in the session
+in the conditions in which ``write_timing_model`` measures them. Its setup
+and hold arcs, clock tree paths, output slews and pin capacitances are the
+model's. The chip reads the model for its maximum-delay analysis and the
+view for its minimum-delay analysis, in OpenSTA ``read_liberty -max`` and
+``read_liberty -min`` of the same corner. On the small test block so read
+(``tests/test_check_timing_model.py``), a chip register after ``frag_ready`` saw the latest arrival
+that the model alone gives, 344.3 ps at SS, and an earliest arrival of
+261.1 ps in place of 348.8 ps. The two cannot be one file: OpenSTA kept one
+arc where a file gave two clock-to-output arcs of the same pins and edges
+(tried on the same block), and it does not read Liberty's
+``min_delay_flag``. A chip that reads the model alone times its
+hold checks after the block's outputs with the latest clock to output,
+which is optimistic by the spread between the two. The spread on the block
+is to be taken from the routed run (``check_timing_model.py`` prints the
+largest at each corner); on the small test block, one of whose outputs is
+launched by two registers, one of them two buffers further, it is 90.4 ps at
+SS and 41.4 ps at FF.
+
+``check_timing_model.py`` compares each model and its minimum-delay view with
+flat timing of the block at the same corner (``flat_timing.tcl``, in
+OpenSTA), on sign-off's netlist, SPEF and Liberty of that corner, in the
+conditions in which the model is written. The tolerance and its reasons are
+in the plan (section Timing model check): setup and hold within 1 ps, and
+clock to output, the model's against the latest arrival and the view's
+against the earliest, no more than 1 ps earlier and 15 ps later than flat
+timing. For the earliest clock to output, later is the optimistic side of a
+hold check: the chip's hold margin must cover what the check allows there.
 
 Abstract
 --------

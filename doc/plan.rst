@@ -952,7 +952,8 @@ Timing model check
 ------------------
 
 The chip times the block by its Liberty model, one file a corner, written by
-``write_timing_model`` (integration notes, section Hand-off views). Its check
+``write_timing_model``, and by the model's minimum-delay view, which has the
+earliest clock to output (integration notes, section Hand-off views). Its check
 times the block flat at the same corner on sign-off's netlist, SPEF and
 Liberty, in the conditions in which the model is written: the committed
 constraints of the mode with the tree built and the clocks propagated, but
@@ -964,9 +965,11 @@ its setup time, and its hold the earliest clock arrival less the earliest
 data arrival plus its hold time, taken over every register it reaches. Clock
 to output is the latest arrival at the output after the clock edge at the
 port, with the output's 4 fF load, and the model's table is read at that load
-plus the output pin's own capacitance, as a timer reads it. Every arc must
-have its flat figure and every flat figure its arc, and the model may differ
-from flat timing by:
+plus the output pin's own capacitance, as a timer reads it; the earliest
+arrival is held to the minimum-delay view's table in the same way. Every arc
+must have its flat figure and every flat figure its arc, the view's setup and
+hold arcs must be the model's (within 0.001 ps), and the model and the view
+may differ from flat timing by:
 
 .. list-table::
    :header-rows: 1
@@ -978,7 +981,7 @@ from flat timing by:
    * - input setup, input hold
      - 1 ps
      - 1 ps
-   * - clock to output
+   * - clock to output, latest (model) and earliest (view)
      - 1 ps
      - 15 ps
 
@@ -991,7 +994,11 @@ block's delay to it, so the chip's load counts as a capacitance at the
 driver, while flat timing sees the output net's resistance between the
 driver and the pin. On that trial the model was later than flat timing on
 every output, by 0.04 to 12.4 ps (12.4 at SS, 8.5 at TT, 6.4 at FF), and
-never earlier. The 15 ps bound rests on those estimates.
+never earlier. The 15 ps bound rests on those estimates. The view moves each
+of the model's tables by the earliest less the latest arrival, so it shares
+the model's error on the same output; for the earliest, later is the
+optimistic side of the chip's hold check. The view has not yet been written
+from a routed database.
 
 On the routed database of run ``ninth_full_pass`` (detailed-route
 iteration 3, sign-off's SPEF) the model came out earlier than flat timing
