@@ -45,15 +45,18 @@ set_output_delay {*}$sens_arrival -min 0 $sens_outputs
 
 # scan_en drives the scan enable of every scan flop, in all three domains, and
 # has the shift budget against each domain's clock: clk_core's (above) for
-# the clk_core and clk_axi flops, clk_sens's for the clk_sens flops. The
-# crossing bounds between clk_sens and the other clocks (asynchronous.sdc)
-# would hold each of these delays to 909 ps at the other domain's flops, a
-# requirement that the budget, 1.5 ns, already exceeds; so each delay times
-# only its own domain's flops
+# the clk_core and clk_axi flops, clk_sens's for the clk_sens flops
 set_input_delay {*}$sens_arrival -max 1500 -add_delay [get_ports scan_en]
 set_input_delay {*}$sens_arrival -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_sens]
-set_false_path -from [get_clocks clk_sens] -through [get_ports scan_en] -to [get_clocks {clk_core clk_axi}]
+
+# Each of the two delays also reaches the other domains' flops, where the
+# crossing bound of asynchronous.sdc (909 ps with the 1.5 ns budget in it)
+# cannot be met. There scan_en keeps the bound of the shift period, 5 ns
+# with the budget in it, as at its own domain's flops; these bounds go
+# through scan_en, so they take precedence over the clock-to-clock ones, and
+# hold stays cut between the asynchronous clocks (asynchronous.sdc)
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_sens]
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_sens] -through [get_ports scan_en] -to [get_clocks {clk_core clk_axi}]
 
 # In shift the reset synchronizers are bypassed and the tester holds the
 # resets steady while the chains shift, so they are bounded to the registers
