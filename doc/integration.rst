@@ -671,9 +671,11 @@ free: that mode times shift, capture and the change of ``scan_en`` at the
 5 ns clocks. ``scan_en`` has the shift budget, 1.5 ns maximum and 0 minimum,
 against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops and
 against ``clk_sens`` at the ``clk_sens`` scan flops, each counted from that
-clock's mean arrival at the block's registers. Two false paths keep each
-delay to its own flops, since the crossing constraints would bound the
-other clock's delay to 909 ps. No multicycle path is set. The chip must
+clock's mean arrival at the block's registers. Where one clock's delay
+reaches the other, asynchronous, domains' flops, the paths through
+``scan_en`` are bounded by the shift period, 5 ns with the budget in it,
+in place of the 909 ps crossing bound, which the 1.5 ns budget alone
+exceeds. No multicycle path is set. The chip must
 therefore hold ``scan_en`` until each of those clocks' mean arrival and
 settle it within 1.5 ns after it.
 
