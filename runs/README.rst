@@ -187,6 +187,16 @@ macros).
      - 0
      - not reached
      - not measured
+   * - ``thirteenth_full_pass``
+     - e02c428 (layout inputs)
+     - the RTL with the four repairs, from a clean build through global
+       route; detailed route started
+     - placement -33.9; after the tree +17.2; at global route +0.5
+     - placement -0.69; at global route 0
+     - after the tree +12.0 ps; at global route +12.0 ps
+     - 0
+     - not reached
+     - not measured
 
 The trial ``ninth_trial`` (commits c48ab7a to 2c77913) took the blend ring,
 the mirrored north SRAM row and the new clock tree steps to global route:
@@ -230,6 +240,13 @@ fourth-level buffer; global route 0 overflow, setup -52.2 ps and TNS
 -0.44 ns, hold +12.0 ps (-26.7 ps, -2.28 ns and +11.2 ps on
 ``tenth_full_pass``) (`twelfth_trial <twelfth_trial/record.rst>`_).
 
+Run ``thirteenth_full_pass`` (the RTL with the four repairs of the design
+review's section Faults found in the RTL, and the clock tree's port
+register groups) placed at -33.9 ps and -0.69 ns, left 2 port registers
+over 30 ps after the tree (30.7 ps; 88 and 55.0 ps before the groups), and
+ended global route with no overflow, setup +0.5 ps, TNS 0 and hold
++12.0 ps (`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are
@@ -265,4 +282,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `eleventh_trial <eleventh_trial/record.rst>`_,
 `views_trial <views_trial/record.rst>`_,
 `tenth_full_pass <tenth_full_pass/record.rst>`_,
-`twelfth_trial <twelfth_trial/record.rst>`_.
+`twelfth_trial <twelfth_trial/record.rst>`_,
+`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_.

@@ -1,0 +1,102 @@
+=========================
+Run thirteenth_full_pass
+=========================
+
+The first layout of the RTL with the four repairs of the design review's
+section Faults found in the RTL, with the clock tree's port register groups
+(``flow/clock_port_branch.tcl``). Its layout inputs (RTL, flow scripts and
+flow constraints) are those of commit e02c428; it ran in a worktree of its
+own at twelve threads, from an empty build folder:
+
+.. code-block:: text
+
+   make place FLOW_CORES=12          # synthesis, floorplan, placement, placement report
+   make resume-cts FLOW_CORES=12     # clock tree, global route, detailed route, ...
+
+The shift mode's constraints (``constraints/shift.sdc``) and the views'
+scripts changed after the run had started; the flow reads neither.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Stage
+     - Time
+     - Figures from the stage's log
+   * - Synthesis
+     - 3 min 10 s
+     - 104,316 cells, 19,030 flops (19,021 before the repairs), 44 clock
+       gates, 17 SRAMs; LVT 20.0%, RVT 63.7%, SLVT 16.2%
+   * - Floorplan
+     - 2 min 29 s
+     - the outline fixed at freeze, 17 SRAMs and the sensor placed by the
+       project's script
+   * - Placement
+     - about 17 min
+     - 53% utilization; 366 port buffers moved to their pins (the
+       farthest by 133.2 um). Placement report: WNS -33.9 ps, TNS -0.69 ns
+       at SS on placement parasitics with ideal clocks; -131.7 ps and
+       -6.44 ns on the report's trial global route
+   * - Clock tree
+     - 31 min 9 s
+     - see below
+   * - Global route
+     - 61 min 24 s (5.0 GB)
+     - 0 overflow after 10 extra iterations, usage 51.9%, 1,470,934 um of
+       wire; the setup repair began with 2,253 failing endpoints and ended
+       at +9.5 ps; the hold repair began with 1,285 and inserted 7 buffers;
+       after the post-route step (4 pins over the slew limit, 5 and 270
+       delay cells at divergence points) setup +0.5 ps, TNS 0, hold
+       +12.0 ps (the margin)
+
+Global route is the best of any run so far: ``twelfth_trial`` ended it at
+-52.2 ps (TNS -0.44 ns), ``tenth_full_pass`` at -26.7 ps (TNS -2.28 ns).
+
+Clock tree
+==========
+
+The stage ran three times on the same placement:
+
+#. It stopped in ``port_branch_repair`` (``invalid command name "NULL"``):
+   the step looked up instances by OpenSTA's name, which odb stores with
+   escaped brackets. Mended before the second run.
+#. The step's first form, which placed a late group's buffer at the
+   group, took the groups from 88 port registers over 30 ps (farthest
+   55.0 ps, leaves 163 to 169 at the east edge and four early ring groups)
+   to 64 (47.0 ps). The diagnosis on its saved database
+   (``4_1_pre_repair.odb``): the west edge's fragment registers, below
+   ``clkbuf_4_4__f`` (a BUFx12f with 16 leaf buffers), had moved from under
+   30 ps to +40 ps, since the buffers' long stubs on the second- and
+   third-level nets delayed every branch of those nets. A trial on the
+   database saved before the step, with each late group's buffer 10 um
+   from its feeding net's driver, gave 2 over 30 ps (30.7 ps). This run's
+   global route was stopped and the stage run again with that form.
+#. Third run (the one kept): ``port_skew`` moved 18 registers, 88 left
+   over 30 ps (55.0 ps); ``port_branch`` kept 11 of 11 groups in its first
+   pass and 1 of 1 in its second, and left 2 port registers over 30 ps,
+   the farthest 30.7 ps from its clock's mean (placement parasitics).
+
+Other figures of the kept tree: 36 of 44 clock gates split (565 copies);
+every SRAM inside the clock offset window except ``u_sram_col[0]`` and
+``u_sram_col[1]`` (+21.2 and +22.3 ps at SS, window -30 to +20 ps), the
+nine north-row macros fed through taps; ``clk_axi`` 19 balance buffers,
+-38.9 ps at SS and +1.6 ps at FF before routing (-9.9 and +21.2 ps expected
+after it). The repair began with 1,864 endpoints failing setup and 4,807
+failing hold; its two passes inserted 2,484 and 104 hold buffers and ended
+at setup +17.2 ps and hold +12.0 ps (the margins are 30 and 12 ps) on
+placement parasitics.
+
+The flow constraints that the stage read include commit 2b59b9e
+(``scan_en``'s hold at the ``clk_sens`` scan flops), which the stages
+before it had not read: the clock tree stage sources the flow constraints
+again after the tree.
+
+Not yet run
+===========
+
+Detailed route started at 20:41 on the global route's database. Fill, the
+final stage, the ECO, sign-off, the project's checks, the scan flush and
+the views have not run on this layout yet.
