@@ -9,7 +9,8 @@ numbered as in the design review of the architecture plan, and every fix is
 now part of the plan and the interface specification. "Passes" names the
 bench run that covers the finding and passes under sign-off at commit d89c4ec
 (``make bench``), and, for DR-6, the second review's row 2 and the section
-Faults found in the RTL, at commit 8eed3b2 (``make ci``); a state of
+Faults found in the RTL, at commit 8eed3b2 (``make bench``, run by
+``make ci``); a state of
 "planned" means that the covering run has not been made yet.
 
 First review
