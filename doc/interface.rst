@@ -1272,6 +1272,27 @@ first.
    * - ``RRELEASE <core/axi/sens>``
      - Release a reset asserted by ``RHOLD``, with the same checks as
        ``RESET``.
+   * - ``PULSE <core/axi/sens> <offset> <width> [<76 hex> | <addr> <data>
+       <strb> <bresp>]``
+     - Assert that reset offset ps after a rising edge of its clock and
+       release it width ps later, before the next rising edge. A quad (for
+       ``core``) or a write with AW and W together (for ``axi``) is
+       presented on that edge and held through the pulse; the quad is never
+       withdrawn. The release is checked as for ``RESET``, and the line ends
+       after the fourth edge after the release.
+   * - ``CUT <w> <n> <ps> <c>``
+     - The next ``W`` or ``WR`` line's AW (and AR) are presented on a
+       ``clk_axi`` edge E0 and its W on the w-th ``clk_axi`` edge after E0.
+       ``rst_core_n`` falls ps after the n-th ``clk_core`` edge after E0 and
+       rises ps after the c-th ``clk_core`` edge after that. AW must have
+       been taken when the reset falls.
+   * - ``RPULSE core <n> <m>``
+     - Assert ``rst_core_n`` 0.3 period after the n-th ``clk_core`` edge
+       after the edge that took the previous AXI response, and hold it for m
+       rising edges.
+   * - ``SIDLE``
+     - Read STATUS back to back until bit 3 reads 0, skipping SLVERR
+       answers; fail if bit 3 still reads 1 after 640 ns.
    * - ``TEMP <3 hex>``, ``ALARM <0/1>``
      - Set the sensor model's temperature code or alarm level.
    * - ``WAIT <n>``
@@ -1279,6 +1300,11 @@ first.
    * - ``MEASURE <name>``
      - Run a measurement of the testbench here (for example ``latency``,
        ``opaque_window``, ``blend_rate``).
+
+In every run the testbench also checks that once an OKAY STATUS read has
+shown bit 3 = 0, bit 3 reads 1 again only after an OKAY SENSOR_CTRL write
+with bit 0 = 1; a core reset clears this, and an access that a core reset
+met does not count.
 
 A response field is one digit (0 OKAY, 2 SLVERR), or ``x`` where this
 specification leaves the response free. With ``x`` the testbench accepts
