@@ -189,8 +189,8 @@ macros).
      - not measured
    * - ``thirteenth_full_pass``
      - e02c428 (layout inputs)
-     - the RTL with the four repairs, from a clean build through global
-       route; detailed route started
+     - the RTL with the four repairs, from a clean build to detailed-route
+       iteration 1 (6,451 violations)
      - placement -33.9; after the tree +17.2; at global route +0.5
      - placement -0.69; at global route 0
      - after the tree +12.0 ps; at global route +12.0 ps

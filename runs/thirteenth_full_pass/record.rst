@@ -94,9 +94,33 @@ The flow constraints that the stage read include commit 2b59b9e
 before it had not read: the clock tree stage sources the flow constraints
 again after the tree.
 
+Detailed route
+==============
+
+Twelve threads, alone on the machine, with a snapshot after every
+iteration (``drt_snapshots/drt_iterN.odb`` in the build folder):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Iteration
+     - Violations after it (``tenth_full_pass``, ``eighth_full_pass``)
+     - Time
+     - Peak memory
+   * - 0
+     - 43,598 (45,252; 40,068)
+     - 35 min 26 s
+     - 38.7 GB
+   * - 1
+     - 6,451 (not reached; 5,609)
+     - 55 min 13 s
+     - 42.8 GB
+
+Iteration 2 was running when the session that ran this route stopped.
+
 Not yet run
 ===========
 
-Detailed route started at 20:41 on the global route's database. Fill, the
-final stage, the ECO, sign-off, the project's checks, the scan flush and
-the views have not run on this layout yet.
+Fill, the final stage, the ECO, sign-off, the project's checks, the scan
+flush and the views have not run on this layout.
