@@ -190,7 +190,7 @@ macros).
    * - ``thirteenth_full_pass``
      - e02c428 (layout inputs)
      - the RTL with the four repairs, from a clean build to detailed-route
-       iteration 1 (6,451 violations)
+       iteration 2 (4,799 violations)
      - placement -33.9; after the tree +17.2; at global route +0.5
      - placement -0.69; at global route 0
      - after the tree +12.0 ps; at global route +12.0 ps

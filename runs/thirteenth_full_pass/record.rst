@@ -116,8 +116,14 @@ iteration (``drt_snapshots/drt_iterN.odb`` in the build folder):
      - 6,451 (not reached; 5,609)
      - 55 min 13 s
      - 42.8 GB
+   * - 2
+     - 4,799 (not reached; 3,848)
+     - 45 min 19 s
+     - 43.0 GB
 
-Iteration 2 was running when the session that ran this route stopped.
+Iteration 3, the first repair-only iteration, was running when the
+session that ran this route stopped; the snapshots of iterations 0 to 2
+are in the build folder.
 
 Not yet run
 ===========
