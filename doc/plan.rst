@@ -872,20 +872,31 @@ its database after every iteration (``flow/detail_route_snapshots.tcl``),
 and ``make continue-route DRT_SNAPSHOT=N`` goes on from the database of
 iteration N (``flow/continue_route.tcl``).
 
-A database read from disk has no violation markers, and a repair-only
-iteration without markers returns at once. The continuation therefore runs
-the router in single-step mode: iterations 0 to N first, each as a
-repair-only step that routes nothing and only brings the router's iteration
-count to N+1, then from iteration N+1 each row of the stock schedule
-(``flow/detail_route_schedule.tcl``) in turn, until no violation is left or
-``DRT_END_ITERATION`` is reached. Iteration N+1 must be one that routes
-every clip, so N is 0 or 1. The router's cost history of the earlier
-iterations is not carried over.
+A database read from disk has no violation markers. A repair-only
+iteration without markers returns at once, and so does an iteration that
+routes every clip once the router's own iteration count is 2 or more: run
+``thirteenth_full_pass``, continued from iteration 1 with the count brought
+to 2, ran iteration 2 in no time, reported no violation and wrote the
+snapshot's 6,451 violations as a routed database (stopped before sign-off;
+the small trial design showed the same). The continuation therefore runs
+the router in single-step mode: one repair-only step first, which routes
+nothing and brings the router's iteration count to 1, then from iteration
+N+1 each row of the stock schedule (``flow/detail_route_schedule.tcl``) in
+turn, with the router's count N-1 behind the row number, until no
+violation is left or ``DRT_END_ITERATION`` is reached. Iteration N+1 must
+be one that routes every clip, so N is 0 or 1 (or an iteration before a
+later row of that mode). The router's cost history of the earlier
+iterations is not carried over. After the router, ``drt::check_drc``
+checks the whole routed design again, and the run fails without writing a
+database when it finds violations where the router reported none (seen
+failing on the count of 2 above, with 10 violations found on the trial
+design).
 
 ``make continue-route-check`` runs it on a small design (the flow's example
 ``gcd`` at 70% utilization, ``tests/cases/continue_route/config.mk``): the
-stock route with its snapshots, the continuation from iteration 0, which
-must write its database, and one from iteration 2, which must be refused.
+stock route with its snapshots, the continuations from iterations 0 and 1,
+which must each write their database with ``drt::check_drc`` finding no
+violation, and one from iteration 2, which must be refused.
 
 ECO stage
 ---------
