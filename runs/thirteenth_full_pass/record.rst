@@ -125,6 +125,100 @@ Iteration 3, the first repair-only iteration, was running when the
 session that ran this route stopped; the snapshots of iterations 0 to 2
 are in the build folder.
 
+Continuation from iteration 1
+-----------------------------
+
+The next session found the build folder intact and ran ``make
+continue-route DRT_SNAPSHOT=1 FLOW_CORES=12`` from a checkout of 052e38a,
+whose layout inputs equal e02c428's. The script of that commit brought the
+router's iteration count to 2 with two empty steps; iteration 2 then ran
+in no time and reported 0 violations, and the script wrote the snapshot's
+6,451 violations as ``5_2_route.odb``. The chain was stopped in its final
+stage, before the ECO and before sign-off, and the databases that it wrote
+were not used. The trial design showed the same from its own snapshot of
+iteration 1 (10 violations written as clean). Commit 19790e1 brings the
+count to 1 only and checks the routed design with ``drt::check_drc``
+after the router (the plan, section Detailed route in parts).
+
+A full detailed route from ``5_1_grt.odb`` (``make resume-route``) was
+started meanwhile and stopped in its iteration 0, so that the continuation
+of 19790e1 could have the machine.
+
+The continuation of 19790e1 (``make continue-route DRT_SNAPSHOT=1
+FLOW_CORES=12``, started 23:54 UTC), alone on the machine, pin access
+4 min:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Iteration (schedule row)
+     - Violations after it
+     - Time
+     - Peak memory so far
+   * - 2
+     - 2,522 (4,799 in the first pass above)
+     - 58.4 min
+     - 41.7 GB
+   * - 3
+     - 410
+     - 19.6 min
+     -
+   * - 4
+     - 279
+     - 10.4 min
+     -
+   * - 5
+     - 232
+     - 7.6 min
+     -
+   * - 6
+     - 188
+     - 6.8 min
+     -
+   * - 7
+     - 154
+     - 6.9 min
+     -
+   * - 8
+     - 94
+     - 6.3 min
+     -
+   * - 9
+     - 65
+     - 12.4 min
+     -
+   * - 10
+     - 60
+     - 9.8 min
+     -
+   * - 11
+     - 59
+     - 8.6 min
+     -
+   * - 12
+     - 59
+     - 8.6 min
+     -
+
+After row 12 the router began what its log calls its "12th stubborn tiles
+iteration" (its own count, one behind the row), which had reached 20% of
+its clips after 13.8 min. On ``eighth_full_pass`` the stock route had 10
+violations after iteration 4 and none after iteration 26, its iterations
+3 to 26 taking about 34 minutes; here iterations 9 to 12 took 8.6 to
+12.4 minutes each, at about a third of the twelve threads in use (iteration
+9: 41 min of processor time in 12.4 min).
+
+In the stubborn tiles iteration the kernel stopped the router
+for want of memory (``Out of memory: Killed process ... (openroad.bin)
+... anon-rss:48998060kB``, 46.7 GiB of the machine's 47.2 GiB),
+and the continuation wrote no database: in single-step mode the router
+writes no snapshot (tried on the trial design), and its database is written only after its last step.
+
+The route of this run thus ends at the snapshot of iteration 2 of its
+first pass (4,799 violations); iterations 2 to 12 of the continuation
+exist only as the log figures above.
+
 Not yet run
 ===========
 
