@@ -61,6 +61,16 @@ from = ["u_sensor_if.held_code"]
 to = ["u_sensor_if.code_o"]
 reason = "the held code is stable from before the acknowledge rises until after it falls; clk_core takes it only when the synchronized acknowledge is high"
 
+# In the shift mode (test_mode 1) the reset synchronizers are bypassed and
+# the reset ports reach their domains' registers directly; with scan_en
+# free, sign-off takes it as 0 there and finds those paths through the
+# functional inputs of the scan flops
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_axi_n", "rst_sens_n"]
+reason = "test_mode 1 bypasses the reset synchronizers, and the chip holds each reset port steady while the scan clocks run (integration notes, Scan)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
