@@ -660,7 +660,12 @@ and inversion of each chain of a database.
      - clock gates open through their test enable
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so the reset
-ports control the reset of every domain directly. The reset synchronizers
+ports control the reset of every domain directly. The chip holds
+``rst_core_n``, ``rst_axi_n`` and ``rst_sens_n`` steady while the scan clocks
+run in shift and capture: a reset port that changes then reaches its
+domain's registers with no synchronizer. Sign-off's crossings check takes
+these paths in the ``shift`` mode on that written reason, without checking
+their structure. The reset synchronizers
 and the alarm path are not scanned, and ``therm_alarm`` follows the sensor
 during scan too.
 
@@ -683,9 +688,17 @@ The flow builds the ``scan_en`` tree for slew and fanout, and its
 constraints time the tree's hold, so that the flow repairs it: against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops
 (the check that ``shift`` makes) and against ``clk_sens`` at the
 ``clk_sens`` scan flops. It does not time its setup, for which ``shift``
-leaves 3.5 ns less the setup time and uncertainty. The insertion delay of
-``scan_en`` from the pin to the scan flops, and its slack in ``shift``, are
-to be taken from the routed run; none has been measured.
+leaves 3.5 ns less the setup time and uncertainty. On the routed snapshot of run
+``thirteenth_full_pass`` (iteration 2 of its detailed route, signed off as
+it stood) the ``scan_en`` net is a chain, not a tree: from the pin through
+one hold buffer, a ``BUFx12`` and 32 buffers in series (28 of them
+``BUFx5``), each driving about 50 scan enables and the next buffer; the
+32 are the placement stage's buffers (instances ``place*``). Its insertion delay from the pin to the
+farthest scan enable is 4.31 ns at SS, and the ``shift`` mode misses setup
+at SS by up to 1.007 ns on 2,587 of 60,114 endpoints, against the 1.5 ns
+budget. The block does not meet its ``scan_en`` budget in ``shift``: a
+miss, open until the flow builds ``scan_en`` as a balanced tree and times
+its setup.
 
 Hand-off views
 ==============
@@ -823,11 +836,14 @@ arc where a file gave two clock-to-output arcs of the same pins and edges
 (tried on the same block), and it does not read Liberty's
 ``min_delay_flag``. A chip that reads the model alone times its
 hold checks after the block's outputs with the latest clock to output,
-which is optimistic by the spread between the two. The spread on the block
-is to be taken from the routed run (``check_timing_model.py`` prints the
-largest at each corner); on the small test block, one of whose outputs is
-launched by two registers, one of them two buffers further, it is 90.4 ps at
-SS and 41.4 ps at FF.
+which is optimistic by the spread between the two. On the routed snapshot of run ``thirteenth_full_pass`` (iteration 2 of
+its detailed route, views of ``make views`` on it) the earliest clock to
+output lies up to 233.9 ps before the latest at SS, 184.0 ps at TT and
+157.3 ps at FF, each on ``frag_ready``; the model's latest and the view's
+earliest clock to output lie within -0.64 to +0.14 ps of flat timing on
+all 700 output edges at every corner. On the small test block, one of
+whose outputs is launched by two registers, one of them two buffers
+further, the spread is 90.4 ps at SS and 41.4 ps at FF.
 
 ``check_timing_model.py`` compares each model and its minimum-delay view with
 flat timing of the block at the same corner (``flat_timing.tcl``, in
@@ -1099,9 +1115,9 @@ sensor's own frame unless the block's is named.
 Not measured
 ============
 
-* No view has been built from a routed database. The timing model check's
-  bound of 15 ps on clock to output rests on placement estimates (trial
-  ``views_trial``).
+* The views have been built only from routed snapshots that still hold
+  router violations (``ninth_full_pass`` after iteration 3,
+  ``thirteenth_full_pass`` after iteration 2), not from a route with none.
 * The slack of the paths between ``clk_core`` and ``clk_axi`` alone, and any
   allowance for an offset between the two clock pins.
 * The insertion delay of the ``clk_axi``, ``clk_sens`` and SRAM clock pins

@@ -892,6 +892,14 @@ database when it finds violations where the router reported none (seen
 failing on the count of 2 above, with 10 violations found on the trial
 design).
 
+The continuation writes no database until its last step: the router
+writes no snapshot in single-step mode (tried on the small design below),
+so a continuation that is stopped keeps nothing. On run
+``thirteenth_full_pass`` at twelve threads it took iterations 2 to 12
+from 6,451 to 59 violations in 2 h 35 min and was then stopped by the
+kernel for want of memory (46.7 GiB resident) in the router's own
+"stubborn tiles" iteration.
+
 ``make continue-route-check`` runs it on a small design (the flow's example
 ``gcd`` at 70% utilization, ``tests/cases/continue_route/config.mk``): the
 stock route with its snapshots, the continuations from iterations 0 and 1,

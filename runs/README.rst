@@ -190,13 +190,18 @@ macros).
    * - ``thirteenth_full_pass``
      - e02c428 (layout inputs)
      - the RTL with the four repairs, from a clean build to detailed-route
-       iteration 2 (4,799 violations)
-     - placement -33.9; after the tree +17.2; at global route +0.5
-     - placement -0.69; at global route 0
-     - after the tree +12.0 ps; at global route +12.0 ps
+       iteration 2 (4,799 violations); continued from iteration 1 to 59
+       violations after iteration 12, then stopped for want of memory; the
+       snapshot of iteration 2 finished without ECO (``snap2``) and judged
+       in part (19790e1)
+     - placement -33.9; after the tree +17.2; at global route +0.5;
+       ``snap2`` -53.4 (``shift`` -1,006.9)
+     - placement -0.69; at global route 0; ``snap2`` -1.34
+     - after the tree +12.0 ps; at global route +12.0 ps; ``snap2`` -1.4 ps
+       at FF
      - 0
-     - not reached
-     - not measured
+     - not run
+     - 17,017.1 cells, 5,027.2 macros (``snap2``)
 
 The trial ``ninth_trial`` (commits c48ab7a to 2c77913) took the blend ring,
 the mirrored north SRAM row and the new clock tree steps to global route:
@@ -245,7 +250,12 @@ review's section Faults found in the RTL, and the clock tree's port
 register groups) placed at -33.9 ps and -0.69 ns, left 2 port registers
 over 30 ps after the tree (30.7 ps; 88 and 55.0 ps before the groups), and
 ended global route with no overflow, setup +0.5 ps, TNS 0 and hold
-+12.0 ps (`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_).
++12.0 ps. Its detailed route has not finished (the continuation from
+iteration 1 was stopped by the kernel at 59 violations); the snapshot of
+iteration 2, judged in part, missed setup by 53.4 ps in ``func`` and by
+1.007 ns in ``shift`` through the ``scan_en`` buffer chain, with an IR drop
+of 1.06% and every view's check passing
+(`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_).
 
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the

@@ -219,8 +219,72 @@ The route of this run thus ends at the snapshot of iteration 2 of its
 first pass (4,799 violations); iterations 2 to 12 of the continuation
 exist only as the log figures above.
 
-Not yet run
-===========
+Snapshot of iteration 2, finished and judged
+=============================================
 
-Fill, the final stage, the ECO, sign-off, the project's checks, the scan
-flush and the views have not run on this layout.
+With no finished route, the first pass's snapshot of iteration 2 (4,799
+violations) was finished to a GDS in its own flow variant, without the
+ECO, and judged on the checks that need no clean route, all from a
+checkout of 19790e1 (layout inputs equal to e02c428's):
+
+.. code-block:: text
+
+   make resume-snapshot DRT_SNAPSHOT=2 SNAPSHOT_VARIANT=snap2 FLOW_CORES=12   # about 10 min
+   signoff run signoff/douai_rop.toml -D variant=snap2 --out build/signoff/snap2 -j 8 \
+     --only placement,macros,grid,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,structure,crossings,antenna
+   make -k checks CHECKS_ODB=.../snap2/6_final.odb CHECKS_SIGNOFF=build/signoff/snap2 ...
+   make scan-flush SCAN_ODB=.../snap2/6_final.odb
+   make -j 3 views VIEWS_ODB=.../snap2/6_final.odb VIEWS_GDS=.../snap2/6_final.gds \
+     VIEWS_SIGNOFF=build/signoff/snap2 VIEWS_DIR=build/views_snap2
+
+Sign-off (30 min; excerpt in ``signoff_snap2.txt``): SIGNOFF FAIL.
+Pass: placement, structure, macros, grid, power (133.3 mW, 103.8 mW of it
+in the macros), IR drop (1.06%, 7.4 mV), corners, parasitics, constrained,
+exceptions; antenna not applicable. Open:
+
+* setup at SS: ``func`` -53.4 ps on 99 endpoints (TNS -1.34 ns), worst
+  ``u_pipeline.stage_valid[6]`` to ``u_sram_dep[1].u_macro/wdata_in[35]``;
+  ``shift`` -1.007 ns on 2,587 endpoints, every one through ``scan_en``.
+  The worst path runs from the pin through one hold buffer, a ``BUFx12``
+  and 32 placement buffers in series (28 ``BUFx5``), each driving about 50
+  scan enables and the next: 4.31 ns of insertion. TT and FF meet setup in
+  both modes.
+* hold at FF -1.4 ps on 2 endpoints in both modes
+  (``u_pipeline.pixel_failed_q[8]`` to ``u_pipeline.samples_failed_o[6]``);
+  SS +7.3 ps, TT +9.7 ps.
+* port skew 49.9 ps at SS on 2 of 2,060 port registers
+  (``u_core_reset_sync.pin_stages[1]`` at 487.1 ps, mean 437.3 ps);
+  clock-pin slew 167.5 ps at TT on 46 of 19,030 pins
+  (``u_l2_req.skid_q[263]``).
+* slew over 0.32 ns on 8 pins at SS (0.345 ns); ``scan_in[15]`` drives the
+  SI pin of ``u_sensor_if.held_code[6]`` with no buffer.
+* ``sdc`` limits/shift (listed in ``signoff/pending``).
+* crossings: 3,110 paths in ``shift`` from the reset ports, which
+  ``test_mode`` 1 takes past the reset synchronizers and which ``scan_en``,
+  no longer held at 1 there, no longer blocks at the scan flops. The
+  configuration now lists them for that mode (scheme other); with it the
+  check passes (``signoff run --only crossings``, 10 of 10 items).
+
+The project's checks: utilization 56.96%, SLVT 12.68% of logic cells,
+reserved tracks, sensor keep-out, blend ring, supplies and the sensor's
+pin drop (0.108% on VDD, 0.107% on VSS) pass. The clock report fails at
+both corners on the SRAM clock window: 15 of 34 SRAM clock pins outside
+-30 to +20 ps at SS (-49.1 ps at ``u_sram_dep[1]``, +20.7 ps at
+``u_sram_col[6]``), and at FF up to +31.1 ps; ``clk_axi``'s mean
+register insertion is +6.0 ps (SS) and -25.1 ps (FF) from ``clk_core``'s
+(passes); ``clk_core`` registers 381.6 to 533.9 ps at SS, mean 437.3 ps;
+5,421 hold buffers.
+
+Scan flush: PASS, 16 chains, 19,015 scan flops, 1,413 shift cycles.
+
+Views: every view's check passes. The timing models and the minimum-delay
+views lie within -0.64 to +0.14 ps of flat timing on all 700 output edges
+at every corner; setup and hold within 0.00 ps. The earliest clock to
+output lies up to 233.9 ps before the latest at SS, 184.0 ps at TT and
+157.3 ps at FF, each on ``frag_ready``.
+
+Not run
+=======
+
+Routing, DRC, LVS, the function and logic checks of sign-off and the ECO
+have not run on this layout; there is no finished route of it.
