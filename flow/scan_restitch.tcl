@@ -12,9 +12,10 @@
 # synchronizer's first stage. The other flops are put in groups by the net
 # at their clock pin; the groups follow each other in the order in which
 # the chain first reached them, and the flops of a group keep their order.
-# Each SI pin is joined to the QN net of the flop before it; a buffer or
-# inverter that drove only scan-in pins and is left without a load is
-# removed. The scan flush test follows the chains in the netlist, so their
+# Each SI pin is joined to the QN net of the flop before it, and the first
+# to the net that reached the old first flop from scan_in, so that the
+# port keeps its buffer; a buffer or inverter that drove only scan-in pins
+# between flops and is left without a load is removed. The scan flush test follows the chains in the netlist, so their
 # order and polarity are its own.
 
 namespace eval scan_restitch {
@@ -140,9 +141,12 @@ proc scan_restitch {block chains} {
       error "scan_restitch: chain $index has [llength $flops] flops, the new order [llength $order]"
     }
 
-    # Repeaters on the old links, for removal once unloaded
+    # Repeaters on the old links between flops, for removal once unloaded.
+    # The link from scan_in to the first flop keeps its repeaters (the port
+    # buffer among them): the new first flop takes the old one's SI net.
+    set head [[[lindex $flops 0] findITerm SI] getNet]
     set repeaters {}
-    foreach flop $flops {
+    foreach flop [lrange $flops 1 end] {
       set net [[$flop findITerm SI] getNet]
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && [scan_restitch::is_repeater [$driver getInst]]} {
@@ -150,7 +154,7 @@ proc scan_restitch {block chains} {
       }
     }
 
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set net $head
     set links_after 0
     set previous ""
     foreach flop $order {

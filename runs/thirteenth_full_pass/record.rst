@@ -257,7 +257,13 @@ exceptions; antenna not applicable. Open:
   clock-pin slew 167.5 ps at TT on 46 of 19,030 pins
   (``u_l2_req.skid_q[263]``).
 * slew over 0.32 ns on 8 pins at SS (0.345 ns); ``scan_in[15]`` drives the
-  SI pin of ``u_sensor_if.held_code[6]`` with no buffer.
+  SI pin of ``u_sensor_if.held_code[6]`` with no buffer. Its port buffer
+  ``input665`` is in ``3_place.odb`` and gone from ``4_cts.odb``:
+  ``flow/scan_restitch.tcl`` joined each chain's new first flop to the
+  port's net and removed the buffer with the other unloaded repeaters.
+  Run on this run's ``3_place.odb`` in an OpenROAD session of its own, the
+  script of 3e9dfd2 left all 16 ``scan_in`` ports driving a scan flop
+  directly, the mended one none.
 * ``sdc`` limits/shift (listed in ``signoff/pending``).
 * crossings: 3,110 paths in ``shift`` from the reset ports, which
   ``test_mode`` 1 takes past the reset synchronizers and which ``scan_en``,
