@@ -697,8 +697,12 @@ one hold buffer, a ``BUFx12`` and 32 buffers in series (28 of them
 farthest scan enable is 4.31 ns at SS, and the ``shift`` mode misses setup
 at SS by up to 1.007 ns on 2,587 of 60,114 endpoints, against the 1.5 ns
 budget. The block does not meet its ``scan_en`` budget in ``shift``: a
-miss, open until the flow builds ``scan_en`` as a balanced tree and times
-its setup.
+miss on the latest layout. The flow now builds ``scan_en`` as a balanced
+tree of four levels after detailed placement
+(``flow/scan_enable_tree.tcl``); tried on the same run's placed database,
+that gave a latest arrival of 0.60 ns after the pin at SS on placement
+parasitics, against 3.64 ns there with the chain. No routed layout has it
+yet.
 
 Hand-off views
 ==============

@@ -62,3 +62,13 @@ if {$moved > 0} {
 # the grid's connections were made before they existed, and without this
 # they stay open until the clock tree stage
 global_connect
+
+# The scan enable as a balanced buffer tree (flow/scan_enable_tree.tcl)
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+scan_enable_tree $block
+global_connect
+detailed_placement
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+  error "detail_place_post: $violations placement violations after the scan enable tree"
+}
