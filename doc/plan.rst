@@ -362,6 +362,11 @@ not scanned. The chains end on ungated flops near the south edge, so that
 leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold
 repair. ``func`` holds both at 0 by case analysis; ``shift`` holds
 ``test_mode`` at 1 and times ``scan_en`` (integration notes, section Scan).
+After detailed placement ``scan_en`` is rebuilt as a balanced tree of four
+buffer levels, split by the loads' positions
+(``flow/scan_enable_tree.tcl``): the placement's design repair had
+buffered it as a chain of 32 buffers, 4.31 ns deep at SS on the routed
+snapshot of run ``thirteenth_full_pass``.
 
 Floorplan
 =========
