@@ -319,10 +319,12 @@ followed by two flops with no reset. It has two outputs:
 * The pin output is the AND of the second and the fourth flop. It falls with
   the reset input and rises on the fourth edge after the reset input rises,
   once the synchronous output has been asserted and released, also for a
-  pulse that holds no clock edge. It is used only at the block's pins, where
+  pulse that holds no clock edge. It is used at the block's pins, where
   it is ANDed into every ready and every outgoing valid, so that no transfer
   completes on the edge at which a reset is asserted, and none before the
-  logic behind the port has been reset and released.
+  logic behind the port has been reset and released. The sensor domain's
+  pin output also keeps the sensor interface from taking a code once
+  ``rst_sens_n`` has fallen, before its logic reset arrives.
 
 With ``test_mode`` at 1 both outputs follow the reset pin directly, so scan
 controls the reset. The synchronizer's flops are in no scan chain.

@@ -109,7 +109,11 @@ them many times.
        reads must show it 0, or a start written at once must store its code
        (SENSOR_DATA bit 16 and STATUS bit 4). With about 11 ``clk_core``
        cycles to a ``clk_sens`` cycle, steps of one or two cycles place the
-       reset at every phase of ``clk_sens``.
+       reset at every phase of ``clk_sens``. A sensor reset held 30
+       ``clk_sens`` cycles, falling in each ``clk_sens`` cycle of a
+       conversion, the two before the sensor side samples its valid
+       included: the code of the conversion in progress is never stored, and
+       the pending start stores the code set right after the release.
      -
    * - ``short_resets``
      - Reset pulses that hold no edge of their clock, falling 110 to 210 ps

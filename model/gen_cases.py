@@ -1635,7 +1635,43 @@ def run_sensor():
     case.r(K.ADDR_STATUS)
 
     sensor_status_after_core_reset(case)
+    sensor_reset_each_conversion_cycle(case)
     return case
+
+
+# A sensor reset this many clk_core cycles after a start's response. The
+# reset falls 3 ns after the first clk_sens edge that follows the wait and
+# two clk_core cycles. As simulated, a fall after 190 cycles or fewer comes
+# at least two clk_sens edges before the sensor side samples the
+# conversion's valid, one after 193 to 208 cycles one edge before it or at
+# it, and one after 211 cycles or more after it, once the code has been
+# taken. The steps of 10 cycles put the fall in every clk_sens cycle of the
+# conversion; the last three in the two cycles before the valid is sampled.
+SENSOR_RESET_STEPS = tuple(range(2, 190, 10)) + (197, 200, 203)
+
+# A sensor reset held this many clk_sens cycles (300 ns): the abandoned
+# conversion ends within it
+SENSOR_RESET_LONG = 30
+
+
+def sensor_reset_each_conversion_cycle(case):
+    """rst_sens_n asserted in each clk_sens cycle of a conversion, the last
+    ones included: the code of a conversion in progress at the fall is never
+    stored, and the pending start is served by a conversion begun after the
+    release, which reads the code set right after the release."""
+    case.wait(SENSOR_WAIT)
+    case.comment("rst_sens_n asserted in each clk_sens cycle of a conversion, the last ones included: the "
+                 "code of the conversion in progress is never stored, and the pending start stores the code "
+                 "of a conversion begun after the release")
+    for number, after in enumerate(SENSOR_RESET_STEPS):
+        case.temp(0x0F0 + number)
+        case.w(K.ADDR_SENSOR_CTRL, 1)
+        case.wait(after)
+        case.reset("sens", SENSOR_RESET_LONG)
+        case.temp(0x2A6 + number)
+        case.wait(SENSOR_WAIT)
+        case.r(K.ADDR_SENSOR_DATA)
+        case.r(K.ADDR_STATUS)
 
 
 # STATUS reads after the first 0 that show bit 3 staying 0: they span more

@@ -507,6 +507,7 @@ module douai_rop
     .rst_core_ni      (core_rst_n),
     .clk_sens_i       (clk_sens),
     .rst_sens_ni      (sens_rst_n),
+    .rst_sens_pin_ni  (sens_rst_n_pin),
     .clk_axi_i        (clk_axi),
     .start_i          (sensor_start),
     .code_valid_o     (sensor_code_valid),

@@ -1,5 +1,6 @@
 // Reset synchronizer: asynchronous assertion, release on the clock.
-// The pin output forces the domain's ready and valid ports low. The logic
+// The pin output forces the domain's ready and valid ports low (in the
+// sensor domain, which has no ports, it stops the taking of a code). The logic
 // reset passes through two more flops, so the logic enters reset on a clock
 // edge. The pin output falls with the reset input and rises only once the
 // logic reset has been applied and released, four edges after the reset

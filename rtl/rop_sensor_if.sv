@@ -12,6 +12,7 @@ module rop_sensor_if (
   input  logic       rst_core_ni,
   input  logic       clk_sens_i,
   input  logic       rst_sens_ni,
+  input  logic       rst_sens_pin_ni,
   input  logic       clk_axi_i,
   input  logic       start_i,
   output logic       code_valid_o,
@@ -106,6 +107,7 @@ module rop_sensor_if (
   sens_state_t sens_state;
   logic        request_sens;
   logic        discard_valid;
+  logic        code_arrives;
   logic        take_code;
 
   rop_sync #(
@@ -118,7 +120,13 @@ module rop_sensor_if (
     .q_o    (request_sens)
   );
 
-  assign take_code = (sens_state == SENS_CONVERT) & sensor_valid_i & ~discard_valid;
+  // The logic reset reaches the sensor side on the third clk_sens edge after
+  // rst_sens_n falls, the pin output falls with it: no valid sampled after
+  // the fall is taken. The pin output reaches only the acknowledge and the
+  // state, not the held code, so a fall at a clock edge leaves the held code
+  // whole whichever way those two flops resolve.
+  assign code_arrives = (sens_state == SENS_CONVERT) & sensor_valid_i & ~discard_valid;
+  assign take_code = code_arrives & rst_sens_pin_ni;
 
   always_ff @(posedge clk_sens_i) begin
     if (!rst_sens_ni) begin
@@ -166,7 +174,7 @@ module rop_sensor_if (
   // The held code has no reset: a sensor-side reset can drop the acknowledge
   // while the core side still sees it, and the code must stay valid until then
   always_ff @(posedge clk_sens_i) begin
-    if (take_code) begin
+    if (code_arrives) begin
       held_code <= sensor_code_i;
     end
   end
