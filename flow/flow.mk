@@ -6,6 +6,12 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/douai_rop/base
 # Every recorded run used 12 threads; placement and routing repeat exactly only
 # at the same count
 FLOW_CORES ?= 12
+# The detailed router's memory grows with its thread count: at 12 threads it
+# held about 40 GiB in every iteration of run thirteenth_full_pass and was
+# stopped for want of memory at 46.7 GiB in its stubborn-tiles iteration, on
+# a machine of 47 GiB. The detailed route and its continuation run at this
+# count, every other stage at FLOW_CORES
+ROUTE_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS, so only the command line can add DFFHQx4:
 # flops then map to DFFHQN, which has the scan twin SDFH
@@ -30,6 +36,9 @@ ORFS_FLOW = $(MAKE) --no-print-directory -j1 --file=$(FLOW_HOME)/Makefile \
 	$(if $(filter 0,$(FLOW_METRICS)),SKIP_REPORT_METRICS=1)
 ORFS = $(ORFS_FLOW) FLOW_VARIANT=base DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_LAYOUT = $(ORFS_FLOW) FLOW_VARIANT=base DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)"
+ORFS_ROUTE = $(MAKE) --no-print-directory -j1 --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) \
+	$(if $(filter 0,$(FLOW_METRICS)),SKIP_REPORT_METRICS=1) FLOW_VARIANT=base DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)"
 ORFS_ECO = $(ORFS_FLOW) FLOW_VARIANT=eco DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)"
 FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 
@@ -63,6 +72,8 @@ cts: place
 	$(ORFS_LAYOUT) cts
 
 route: cts
+	$(ORFS_LAYOUT) 5_1_grt
+	$(ORFS_ROUTE) 5_2_route
 	$(ORFS_LAYOUT) route
 
 final: route
@@ -120,7 +131,8 @@ resume-grt-post:
 	$(MAKE) --no-print-directory resume-route
 
 resume-route:
-	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory resume-final
 
 # resume-snapshot: as resume-route, but from the routed database that the
@@ -155,7 +167,7 @@ continue-route:
 	cp $(FLOW_RESULTS)/drt_snapshots/drt_iter$(DRT_SNAPSHOT).odb $(FLOW_RESULTS)/5_2_route_start.odb
 	rm -f $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log
 	DRT_SNAPSHOT=$(DRT_SNAPSHOT) DRT_END_ITERATION=$(DRT_END_ITERATION) \
-	  $(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/continue_route.tcl RUN_LOG_NAME_STEM=5_2_route_continue
+	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/continue_route.tcl RUN_LOG_NAME_STEM=5_2_route_continue
 	@grep -q '^continue_route: database written' $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log || \
 	  { echo "continue-route: the router did not write its database"; exit 1; }
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
