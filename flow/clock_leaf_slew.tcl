@@ -6,7 +6,7 @@
 # sign-off's extraction. After the tree, a leaf buffer whose register clock
 # pins see more than $::leaf_slew_limit_ps at the slow corner on placement
 # parasitics gets the next larger clock buffer, up to BUFx16f, until none
-# does or no larger one is left.
+# does, no larger one is left or three rounds have run.
 
 set ::leaf_slew_limit_ps 55.0
 set ::leaf_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -42,4 +42,7 @@ proc leaf_slew_repair {block} {
       break
     }
   }
+  # The last round's swaps are estimated again, so that the commands after
+  # this step find the parasitics in step with the netlist
+  estimate_parasitics -placement
 }
