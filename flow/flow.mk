@@ -46,7 +46,7 @@ FLOW_ECO_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/eco
 # netlist's database is made again from them, without a new synthesis
 FLOW_CONSTRAINTS := flow/douai_rop.sdc $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place place-stage cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route continue-route-check \
+.PHONY: synth floorplan place place-stage cts route final eco eco-only resume-cts resume-grt resume-grt-post resume-route resume-snapshot continue-route resume-route-snapshot continue-route-check \
 	resume-final early check-floorplan picture
 
 synth:
@@ -170,6 +170,35 @@ continue-route:
 	  $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/continue_route.tcl RUN_LOG_NAME_STEM=5_2_route_continue
 	@grep -q '^continue_route: database written' $(FLOW_WORK)/logs/asap7/douai_rop/base/5_2_route_continue.log || \
 	  { echo "continue-route: the router did not write its database"; exit 1; }
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory resume-final
+
+# resume-route-snapshot: the flow's own detailed route run again on the
+# routed database of the snapshot of iteration DRT_SNAPSHOT (any iteration;
+# from DRT_SNAPSHOT_DIR, by default the base results' drt_snapshots), in
+# the flow variant route_resume. On a design that has wires the router
+# takes its first three iterations incrementally: it routes only the nets
+# without wires and finds the violations left, which the iterations from
+# the stock schedule's fourth on then repair. Its snapshots go to the
+# variant's own drt_snapshots, so that a resumed route that is stopped can
+# be resumed again. The routed database is copied to the base results, and
+# the flow goes on as resume-route.
+ROUTE_RESUME_RESULTS := $(FLOW_WORK)/results/asap7/douai_rop/route_resume
+DRT_SNAPSHOT_DIR ?= $(FLOW_RESULTS)/drt_snapshots
+ORFS_ROUTE_RESUME = $(MAKE) --no-print-directory -j1 --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) \
+	$(if $(filter 0,$(FLOW_METRICS)),SKIP_REPORT_METRICS=1) FLOW_VARIANT=route_resume \
+	DONT_USE_CELLS="$(FLOW_DONT_USE_LAYOUT)"
+
+resume-route-snapshot:
+	@test -n "$(DRT_SNAPSHOT)" || { echo "resume-route-snapshot: set DRT_SNAPSHOT to an iteration number"; exit 1; }
+	test -f $(DRT_SNAPSHOT_DIR)/drt_iter$(DRT_SNAPSHOT).odb
+	mkdir -p $(ROUTE_RESUME_RESULTS)
+	cp $(DRT_SNAPSHOT_DIR)/drt_iter$(DRT_SNAPSHOT).odb $(ROUTE_RESUME_RESULTS)/5_1_grt.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ROUTE_RESUME_RESULTS)/
+	rm -f $(ROUTE_RESUME_RESULTS)/5_2_route.odb
+	$(ORFS_ROUTE_RESUME) do-5_2_route
+	cp $(ROUTE_RESUME_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory resume-final
 

@@ -5,7 +5,9 @@
 # 0 and from that of iteration 1 (each must write its database, report
 # each iteration it ran, and have drt::check_drc agree with the router),
 # and from the snapshot of iteration 2, whose next iteration repairs only at
-# violation markers, which must be refused.
+# violation markers, which must be refused. The flow's own detailed route
+# is then run again on the snapshot of iteration 2 (make
+# resume-route-snapshot) and must end with no violation.
 # Usage: check_continue_route.sh WORK_DIR
 set -uo pipefail
 work=$(realpath "$1")
@@ -41,4 +43,21 @@ if DRT_SNAPSHOT=2 "${orfs[@]}" run RUN_SCRIPT="$PWD/flow/continue_route.tcl" RUN
   fail "continuation from iteration 2 (next iteration repair-only) was not refused"
 fi
 grep -q 'repairs only at violation markers' "$work/continue2.log" || fail "continuation from iteration 2 failed for another reason (see $work/continue2.log)"
-echo "PASS  continue-route trial: stock route ran $stock iterations; continued from iterations 0 and 1 to written databases, checked clean; continuation from iteration 2 refused"
+# The flow's own detailed route run again on the snapshot of iteration 2
+# (make resume-route-snapshot): it must find the snapshot's violations in
+# its incremental first iterations and end with none and a database
+resume=$work/results/asap7/gcd/route_resume
+mkdir -p "$resume"
+cp "$results/drt_snapshots/drt_iter2.odb" "$resume/5_1_grt.odb"
+cp "$results/5_1_grt.sdc" "$resume/"
+"${orfs[@]}" FLOW_VARIANT=route_resume do-5_2_route > "$work/resume2.log" 2>&1 \
+  || fail "the route resumed from iteration 2 failed (see $work/resume2.log)"
+resume_log=$work/logs/asap7/gcd/route_resume/5_2_route.log
+counts=$(sed -n 's/.*Number of violations = \([0-9][0-9]*\)\.$/\1/p' "$resume_log")
+first=$(echo "$counts" | head -1)
+last=$(echo "$counts" | tail -1)
+test -n "$first" && test -n "$last" || fail "the resumed route reported no violation count (see $resume_log)"
+test "$first" -gt 0 || fail "the resumed route found no violation on the snapshot of iteration 2"
+test "$last" -eq 0 || fail "the resumed route ended with $last violations"
+test -f "$resume/5_2_route.odb" || fail "the resumed route wrote no database"
+echo "PASS  continue-route trial: stock route ran $stock iterations; continued from iterations 0 and 1 to written databases, checked clean; continuation from iteration 2 refused; the stock route resumed on iteration 2's snapshot found $first violations and ended with 0"
