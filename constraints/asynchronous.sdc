@@ -8,7 +8,4 @@ set_max_delay -ignore_clock_latency 909 -from [get_clocks {clk_core clk_axi}] -t
 set_false_path -hold -from [get_clocks clk_sens] -to [get_clocks {clk_core clk_axi}]
 set_false_path -hold -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_sens]
 
-# The sensor alarm is an analog level with no clock; it enters a two-flop
-# synchronizer in clk_axi, so only its delay is bounded and hold has no meaning
-set_max_delay -ignore_clock_latency 909 -from [get_pins u_sensor/alarm]
-set_false_path -hold -from [get_pins u_sensor/alarm]
+source constraints/sensor_alarm.sdc

@@ -1,4 +1,7 @@
-# Scan shift mode, in ps
+# Scan shift mode, in ps. The tester drives the three scan clocks in phase
+# from one 5 ns source (integration notes, Scan), so in this mode they are
+# one timing relation: paths from the ports are timed against them as
+# synchronous paths, setup and hold, in every domain
 create_clock -name clk_core -period 5000 [get_ports clk_core]
 create_clock -name clk_axi -period 5000 [get_ports clk_axi]
 create_clock -name clk_sens -period 5000 [get_ports clk_sens]
@@ -21,7 +24,10 @@ set sens_arrival [at_mean_arrival clk_sens]
 
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[14]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] therm_alarm scan_out[14]}]
-# Scan chains 0-13 shift on clk_core, 14 on clk_axi, 15 on clk_sens
+# Scan chains 0-13 shift on clk_core, 14 on clk_axi, 15 on clk_sens.
+# scan_en drives the scan enable of every scan flop, in all three domains,
+# and has the shift budget against clk_core: with the clocks in phase that
+# delay times the scan flops of every domain
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13}
 set core_inputs [concat [get_ports {frag_valid frag_data[*] l2_req_ready l2_fill_valid l2_fill_data[*] test_mode scan_en}] \
   [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
@@ -43,25 +49,21 @@ set_input_delay {*}$sens_arrival -min 0 $sens_inputs
 set_output_delay {*}$sens_arrival -max 1500 $sens_outputs
 set_output_delay {*}$sens_arrival -min 0 $sens_outputs
 
-# scan_en drives the scan enable of every scan flop, in all three domains, and
-# has the shift budget against each domain's clock: clk_core's (above) for
-# the clk_core and clk_axi flops, clk_sens's for the clk_sens flops
-set_input_delay {*}$sens_arrival -max 1500 -add_delay [get_ports scan_en]
-set_input_delay {*}$sens_arrival -min 0 -add_delay [get_ports scan_en]
-
-# Each of the two delays also reaches the other domains' flops, where the
-# crossing bound of asynchronous.sdc (909 ps with the 1.5 ns budget in it)
-# cannot be met. There scan_en keeps the bound of the shift period, 5 ns
-# with the budget in it, as at its own domain's flops; these bounds go
-# through scan_en, so they take precedence over the clock-to-clock ones, and
-# hold stays cut between the asynchronous clocks (asynchronous.sdc)
-set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_sens]
-set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_sens] -through [get_ports scan_en] -to [get_clocks {clk_core clk_axi}]
-
 # In shift the reset synchronizers are bypassed and the tester holds the
 # resets steady while the chains shift, so they are bounded to the registers
 # only and have no hold relation
 set_max_delay -ignore_clock_latency 909 -from [get_ports {rst_core_n rst_axi_n rst_sens_n}] -to [all_registers]
 set_false_path -hold -from [get_ports {rst_core_n rst_axi_n rst_sens_n}]
 
-source constraints/asynchronous.sdc
+# The synchronizers between clk_sens and the other two clocks take no data
+# across in a capture pulse that both clocks share (integration notes,
+# Scan): the paths between registers of the two sides keep the functional
+# crossing bound of 909 ps and no hold check. The exceptions start at
+# clk_sens or at the registers of clk_core and clk_axi, not at the ports, so
+# that scan_en stays timed against clk_core at the clk_sens scan flops
+set_max_delay -ignore_clock_latency 909 -from [get_clocks clk_sens] -to [get_clocks {clk_core clk_axi}]
+set_max_delay -ignore_clock_latency 909 -from [all_registers -clock {clk_core clk_axi}] -to [get_clocks clk_sens]
+set_false_path -hold -from [get_clocks clk_sens] -to [get_clocks {clk_core clk_axi}]
+set_false_path -hold -from [all_registers -clock {clk_core clk_axi}] -to [get_clocks clk_sens]
+
+source constraints/sensor_alarm.sdc

@@ -669,20 +669,34 @@ their structure. The reset synchronizers
 and the alarm path are not scanned, and ``therm_alarm`` follows the sensor
 during scan too.
 
-``scan_en`` drives the scan enable of every scan flop (about 19,000 pins)
-and changes between shift and capture while the clocks run, so the
-``shift`` constraints hold only ``test_mode`` (at 1) and leave ``scan_en``
-free: that mode times shift, capture and the change of ``scan_en`` at the
-5 ns clocks. ``scan_en`` has the shift budget, 1.5 ns maximum and 0 minimum,
-against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops and
-against ``clk_sens`` at the ``clk_sens`` scan flops, each counted from that
-clock's mean arrival at the block's registers. Where one clock's delay
-reaches the other, asynchronous, domains' flops, the paths through
-``scan_en`` are bounded by the shift period, 5 ns with the budget in it,
-in place of the 909 ps crossing bound, which the 1.5 ns budget alone
-exceeds. No multicycle path is set. The chip must
-therefore hold ``scan_en`` until each of those clocks' mean arrival and
-settle it within 1.5 ns after it.
+In shift and in capture the tester drives ``clk_core``, ``clk_axi`` and
+``clk_sens`` in phase from one 5 ns source; the ``shift`` constraints
+require it and time the three clocks as one relation. ``scan_en`` drives
+the scan enable of every scan flop (about 19,000 pins) and changes between
+shift and capture while the clocks run, so the ``shift`` constraints hold
+only ``test_mode`` (at 1) and leave ``scan_en`` free: that mode times
+shift, capture and the change of ``scan_en`` at the 5 ns clocks.
+``scan_en`` has the shift budget, 1.5 ns maximum and 0 minimum, against
+``clk_core``, counted from that clock's mean arrival at the block's
+registers, at the scan flops of all three domains. No multicycle path and
+no crossing bound apply to it. The chip must therefore hold ``scan_en``
+until ``clk_core``'s mean arrival and settle it within 1.5 ns after it.
+
+The synchronizers between ``clk_sens`` and the other two clocks keep the
+functional crossing bound of 909 ps in ``shift`` and have no hold check
+there; the bound and the cut start at ``clk_sens`` or at the registers of
+``clk_core`` and ``clk_axi``, not at the ports. With the three clocks in
+phase their hold would not be met: timed as synchronous paths, with no such
+exception, on the routed snapshot of run ``thirteenth_full_pass`` (variant
+``snap2``, ``signoff run --only slack``), the paths from
+``u_sensor_if.sens_busy``, ``u_sensor_if.acknowledge`` and
+``u_sensor_if.held_code`` into ``clk_core`` missed hold by up to 255 ps at
+SS on 12 endpoints, since ``clk_sens`` reaches its registers that much
+earlier. A capture in which ``clk_sens`` and ``clk_core`` both pulse
+therefore gives no defined value in the first stages of
+``u_sensor_if.u_acknowledge_sync`` and ``u_sensor_if.u_sens_busy_sync`` and
+in ``u_sensor_if.code_o``: the test program masks those flops or pulses the
+two clocks in separate capture cycles.
 
 The flow builds the ``scan_en`` tree for slew and fanout, and its
 constraints time the tree's hold, so that the flow repairs it: against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops

@@ -352,8 +352,9 @@ Modes
        Port budgets as in the integration notes.
    * - ``shift``
      - 1, free
-     - Scan shift and capture at 200 MHz: every clock 5.0 ns, every port
-       1.5 ns, ``scan_en`` against ``clk_core`` and ``clk_sens``.
+     - Scan shift and capture at 200 MHz: every clock 5.0 ns, the three in
+       phase, every port 1.5 ns, ``scan_en`` against ``clk_core`` at the
+       scan flops of all three domains.
 
 Full scan uses the inverting scan flop of the kit (SDFH, QN output only), in
 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched by location

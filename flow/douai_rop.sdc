@@ -12,7 +12,9 @@ source constraints/asynchronous.sdc
 # 5 ns clocks with a 1.5 ns budget. Hold stays timed.
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 
-# scan_en's hold at the clk_sens scan flops, against clk_sens as the shift
-# mode times it. Its delay against clk_core (func_ports.sdc) leaves them out,
-# since the crossing constraints have no hold check from clk_core to clk_sens
+# scan_en's hold at the clk_sens scan flops. Its delay against clk_core
+# (func_ports.sdc) does not reach them here, since the crossing constraints
+# cut hold from clk_core to clk_sens. The shift mode times it against
+# clk_core, which reaches the registers later than clk_sens, so this check
+# against clk_sens is the harder of the two
 set_input_delay {*}$sens_arrival -min 0 -add_delay [get_ports scan_en]
