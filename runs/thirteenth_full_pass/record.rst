@@ -289,6 +289,20 @@ at every corner; setup and hold within 0.00 ps. The earliest clock to
 output lies up to 233.9 ps before the latest at SS, 184.0 ps at TT and
 157.3 ps at FF, each on ``frag_ready``.
 
+Shift constraints trial
+=======================
+
+The shift constraints of commit 2762670 (the three scan clocks in phase,
+``scan_en`` against ``clk_core`` at every scan flop) were judged on the
+snapshot (variant ``snap2``) with ``signoff run --only
+sdc,constrained,exceptions,crossings,slack -j 2``
+(``shift_constraints_trial.txt``): ``constrained``, ``exceptions`` and
+``crossings`` pass, ``sdc`` passes but for the pending row of the old 5 ns
+bound, no longer needed (largest set_max_delay 0.909 ns). Without the
+commit's crossing exceptions the synchronizer paths from ``clk_sens`` into
+``clk_core`` missed hold in ``shift`` by up to 255 ps at SS on 12
+endpoints.
+
 Not run
 =======
 
