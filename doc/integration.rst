@@ -699,9 +699,11 @@ in ``u_sensor_if.code_o``: the test program masks those flops or pulses the
 two clocks in separate capture cycles.
 
 The flow builds the ``scan_en`` tree for slew and fanout, and its
-constraints time the tree's hold, so that the flow repairs it: against ``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops
-(the check that ``shift`` makes) and against ``clk_sens`` at the
-``clk_sens`` scan flops. It does not time its setup, for which ``shift``
+constraints time the tree's hold, so that the flow repairs it: against
+``clk_core`` at the ``clk_core`` and ``clk_axi`` scan flops (the check that
+``shift`` makes) and against ``clk_sens`` at the ``clk_sens`` scan flops,
+a harder check there than ``shift``'s against ``clk_core``, since
+``clk_sens`` reaches its registers earlier. It does not time its setup, for which ``shift``
 leaves 3.5 ns less the setup time and uncertainty. On the routed snapshot of run
 ``thirteenth_full_pass`` (iteration 2 of its detailed route, signed off as
 it stood) the ``scan_en`` net is a chain, not a tree: from the pin through
