@@ -257,8 +257,8 @@ Faults found in the RTL
 
 These were found in the RTL after its first layouts, by working cases
 against the specification, and are repaired in the RTL. Each has a bench
-test that fails on the RTL before the repair (commit 33c9547) and passes
-after it.
+test that fails on the RTL before the repair (commit 33c9547 for R-1 to
+R-4, c1c4570 for R-5) and passes after it.
 
 .. list-table::
    :header-rows: 1
@@ -301,5 +301,15 @@ after it.
      - The sensor interface shows busy for 63 ``clk_core`` cycles after the
        release, longer than a request from before the reset takes to start
        a conversion and show it busy.
+     - bench run ``sensor``
+     - passes
+   * - R-5
+     - A sensor reset falling in the last ``clk_sens`` cycle of a
+       conversion let that conversion's code be stored: the sensor side
+       took the valid on the second edge after the fall, before its logic
+       reset arrived.
+     - serious
+     - The sensor domain's pin output, low from the fall, keeps the sensor
+       interface from taking a code; the held code loads on every valid.
      - bench run ``sensor``
      - passes
