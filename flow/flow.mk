@@ -6,12 +6,16 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/douai_rop/base
 # Every recorded run used 12 threads; placement and routing repeat exactly only
 # at the same count
 FLOW_CORES ?= 12
-# The detailed router's memory grows with its thread count: at 12 threads it
-# held about 40 GiB in every iteration of run thirteenth_full_pass and was
-# stopped for want of memory at 46.7 GiB in its stubborn-tiles iteration, on
-# a machine of 47 GiB. The detailed route and its continuation run at this
-# count, every other stage at FLOW_CORES
-ROUTE_CORES ?= 8
+# Threads of the detailed route and its continuation. The router's memory
+# follows its progress, not its threads: in iteration 0 it held 13.3 and
+# 22.3 GiB after 10% and 20% of the clips at eight threads (run
+# fourteenth_full_pass, stopped there) and 13.8 and 22.8 GiB at twelve
+# (thirteenth_full_pass), about 40 GiB in the later iterations, and the
+# continuation was stopped for want of memory at 46.7 GiB in its
+# stubborn-tiles iteration after eleven iterations in one process (47 GiB
+# machine). A route stopped that way is taken up again in a new process from
+# its last snapshot (resume-route-snapshot)
+ROUTE_CORES ?= 12
 
 # The platform sets DONT_USE_CELLS, so only the command line can add DFFHQx4:
 # flops then map to DFFHQN, which has the scan twin SDFH

@@ -6,14 +6,19 @@ The layout of the RTL with the sensor interface's reset gate (commit
 7fe9216), the ``scan_en`` tree after detailed placement
 (``flow/scan_enable_tree.tcl``) and the scan restitch that keeps the port
 buffers (``flow/scan_restitch.tcl``). It ran in a worktree of its own, from
-an empty build folder, at twelve threads with the detailed route at eight
-(``ROUTE_CORES``):
+an empty build folder, at twelve threads:
 
 .. code-block:: text
 
    make signoff FLOW_CORES=12 ROUTE_CORES=8           # checkout 23f0617: synthesis to the clock tree stage
-   make resume-cts FLOW_CORES=12 ROUTE_CORES=8 && make signoff-only
-                                                      # checkout 26a74cb, then 1b9c9bd: clock tree onwards
+   make resume-cts FLOW_CORES=12 ROUTE_CORES=8        # checkout 26a74cb, then 1b9c9bd: clock tree, global route
+   make resume-route FLOW_CORES=12 ROUTE_CORES=12 && make signoff-only
+                                                      # checkout 1b9c9bd: detailed route onwards
+
+The detailed route first ran at eight threads and was stopped in its
+iteration 0 after 5 min, once its memory was seen to follow the router's
+progress and not its thread count (below); it was then started again at
+twelve.
 
 The first command stopped in the clock tree stage (below). The worktree was
 then moved to 26a74cb, which mends that stage, and the stage run again
@@ -54,8 +59,15 @@ Stages
      - 31 min 19 s
      - see below
    * - Global route
-     - 
-     - 
+     - 66 min 31 s (5.2 GB)
+     - 0 overflow after 19 extra iterations, usage 55.4%, 1,578,741 um
+       of wire (``thirteenth_full_pass``: 10 iterations, 51.9%, 1,470,934
+       um); the setup repair began with 1,807 failing endpoints; the hold
+       repair found 950 and inserted 1 buffer (``Unable to repair all hold
+       checks within margin``); after the post-route step (21 pins over the
+       slew limit repaired; 20 and 177 delay cells at divergence points)
+       setup -47.7 ps, TNS -9.45 ns, hold -25.8 ps, TNS -0.09 ns at the
+       stage's own report
 
 Clock tree
 ==========
@@ -81,3 +93,48 @@ repair began with 4,945 endpoints failing hold; its two passes inserted
 728 and 80 hold buffers (2,484 and 104 in ``thirteenth_full_pass``) and
 ended at setup +24.7 ps (margin 30 ps, 15 endpoints within it) and hold
 +12.0 ps on placement parasitics.
+
+Global route
+============
+
+The stage ends far from the margins that ``thirteenth_full_pass`` reached
+there (setup +0.5 ps, TNS 0, hold +12.0 ps). The flow's metrics after the
+resizer's repair and its incremental route give setup -74.8 ps and TNS
+-23.1 ns (``thirteenth_full_pass``: -27.5 ps and -0.12 ns); the post-route
+step brings them to -47.7 ps and -9.45 ns. Read on the saved
+``5_1_grt.odb`` with its own global-route parasitics:
+
+* The placement already had more wire: the global placer ended at an HPWL
+  of 917,266 um against 889,770 um in ``thirteenth_full_pass`` (+3.1%),
+  from a netlist 224 cells larger (RTL change 7fe9216); the flow's
+  wirelength estimate at global route is 1,070,940 um against 1,015,250
+  um, and the placement report's WNS -236.7 ps against -33.9 ps.
+* The worst setup path, ``u_pipeline.t_addr_q[2]`` to
+  ``u_pipeline.rd_word_q[138]`` (-47.7 ps at SS), has 79 ps of clock
+  skew against it: the launch register hangs 526.8 ps down the tree, below
+  nine of the clock tree's delay buffers, the capture register at
+  447.5 ps.
+* The worst hold paths (-25.8 ps at FF) end at the 24 port registers of
+  leaf ``clknet_leaf_93`` of the port registers' tree (``u_frag_in``,
+  ``u_regs.queue``, ``u_tile_tags``, ``u_counters``), whose clock
+  arrives 71 ps later at SS on global-route parasitics than on placement
+  parasitics, where the clock tree stage balanced it. Their feeding net,
+  ``clknet_4_12__leaf_clk_core_trunk_023586_regs``, joins 11 leaf
+  buffers from x = 40.6 to 133.3 um and is routed in 318 um of wire. The
+  hold repair did not add delay there, its setup margin (30 ps) standing
+  in the way; 541 of 18,916 ``clk_core`` register clock pins moved more
+  than 20 ps from the mean change between the two estimates.
+
+The detailed route was started on this database all the same: a new
+placement would cost this session's route, and the ECO and sign-off on the
+routed database measure what the estimates only predict. The skew of the
+port registers' tree on routed wires is the first item to read there.
+
+Detailed route
+==============
+
+At eight threads the router held 13.3 and 22.3 GiB after 10% and 20% of
+iteration 0's clips, against 13.8 and 22.8 GiB at twelve in
+``thirteenth_full_pass``; it was stopped at 30% and started again at
+twelve threads (``ROUTE_CORES=12``), with a snapshot after every iteration
+(``drt_snapshots/drt_iterN.odb`` in the build folder).
