@@ -908,11 +908,23 @@ from 6,451 to 59 violations in 2 h 35 min and was then stopped by the
 kernel for want of memory (46.7 GiB resident) in the router's own
 "stubborn tiles" iteration.
 
-``make continue-route-check`` runs it on a small design (the flow's example
-``gcd`` at 70% utilization, ``tests/cases/continue_route/config.mk``): the
-stock route with its snapshots, the continuations from iterations 0 and 1,
-which must each write their database with ``drt::check_drc`` finding no
-violation, and one from iteration 2, which must be refused.
+``make resume-route-snapshot DRT_SNAPSHOT=N`` takes a stopped route up
+from the snapshot of any iteration by running the flow's own detailed route
+again on it, in a new process and the flow variant ``route_resume``. On a
+design that has wires the router takes iterations 0 to 2 incrementally: it
+routes only the nets without wires and finds the violations left, which
+gives the markers that the repair-only iterations from 3 on work at. The
+resumed route writes its own snapshots, so it can be taken up again in the
+same way; its routed database is copied to the base results and the flow
+goes on from there.
+
+``make continue-route-check`` runs both on a small design (the flow's
+example ``gcd`` at 70% utilization, ``tests/cases/continue_route/config.mk``):
+the stock route with its snapshots, the continuations from iterations 0 and
+1, which must each write their database with ``drt::check_drc`` finding no
+violation, one from iteration 2, which must be refused, and the stock route
+resumed on the snapshot of iteration 2, which must find violations in its
+first iterations and end with none (it found 4 and ended with 0).
 
 ECO stage
 ---------
