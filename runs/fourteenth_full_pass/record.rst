@@ -138,3 +138,33 @@ iteration 0's clips, against 13.8 and 22.8 GiB at twelve in
 ``thirteenth_full_pass``; it was stopped at 30% and started again at
 twelve threads (``ROUTE_CORES=12``), with a snapshot after every iteration
 (``drt_snapshots/drt_iterN.odb`` in the build folder).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Iteration
+     - Violations after it (``thirteenth_full_pass``)
+     - Time
+     - Peak memory
+   * - 0
+     - 46,490 (43,598)
+     - 32 min 56 s
+     - 39.7 GB
+   * - 1
+     - 6,700 (6,451)
+     - 61 min 14 s
+     - 43.5 GB
+   * - 2
+     - 5,313 (4,799)
+     - 45 min 53 s
+     - 43.5 GB (the route's peak so far)
+
+Iteration 2 left mostly M2 end-of-line keep-out (1,773), M3 spacing (832)
+and M2 and M3 shorts (198, 174); 1,299,822 um of wire. Iteration 3, the
+first repair-only iteration, had started at 11:00 when this record was
+written; the chain (``make resume-route ... && make signoff-only``) was
+left running, and the end of the working session stops it. The snapshots
+of iterations 0 to 2 are in the build folder; ``make
+resume-route-snapshot DRT_SNAPSHOT=N`` takes the route up from the last
+one there.
