@@ -159,12 +159,16 @@ twelve threads (``ROUTE_CORES=12``), with a snapshot after every iteration
      - 5,313 (4,799)
      - 45 min 53 s
      - 43.5 GB (the route's peak so far)
+   * - 3
+     - 193 (410 in the continuation)
+     - 29 min 27 s
+     - 43.5 GB
 
 Iteration 2 left mostly M2 end-of-line keep-out (1,773), M3 spacing (832)
 and M2 and M3 shorts (198, 174); 1,299,822 um of wire. Iteration 3, the
-first repair-only iteration, had started at 11:00 when this record was
-written; the chain (``make resume-route ... && make signoff-only``) was
+first repair-only iteration, left 193. Iteration 4 had started when this
+record was written; the chain (``make resume-route ... && make signoff-only``) was
 left running, and the end of the working session stops it. The snapshots
-of iterations 0 to 2 are in the build folder; ``make
+of iterations 0 to 3 are in the build folder; ``make
 resume-route-snapshot DRT_SNAPSHOT=N`` takes the route up from the last
 one there.
