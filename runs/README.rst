@@ -257,6 +257,16 @@ iteration 2, judged in part, missed setup by 53.4 ps in ``func`` and by
 of 1.06% and every view's check passing
 (`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_).
 
+Run ``fourteenth_full_pass`` (the RTL with the sensor interface's reset
+gate, the ``scan_en`` tree and the restitch that keeps the port buffers;
+layout inputs of 1b9c9bd) placed at -236.7 ps and -31.0 ns with 3.1% more
+wire than ``thirteenth_full_pass``, and ended global route with no
+overflow but with setup -47.7 ps (TNS -9.45 ns) and hold -25.8 ps. Its
+detailed route reached 193 violations after iteration 3 and was stopped in
+iteration 4 by the end of its working session; the machine that held its
+build folder was then replaced
+(`fourteenth_full_pass <fourteenth_full_pass/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are
@@ -293,4 +303,6 @@ Records: `first_placement <first_placement/record.rst>`_,
 `views_trial <views_trial/record.rst>`_,
 `tenth_full_pass <tenth_full_pass/record.rst>`_,
 `twelfth_trial <twelfth_trial/record.rst>`_,
-`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_.
+`thirteenth_full_pass <thirteenth_full_pass/record.rst>`_,
+`fourteenth_full_pass <fourteenth_full_pass/record.rst>`_,
+`fifteenth_full_pass <fifteenth_full_pass/record.rst>`_.

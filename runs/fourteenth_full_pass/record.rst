@@ -172,3 +172,12 @@ left running, and the end of the working session stops it. The snapshots
 of iterations 0 to 3 are in the build folder; ``make
 resume-route-snapshot DRT_SNAPSHOT=N`` takes the route up from the last
 one there.
+
+End of the run
+==============
+
+The end of the working session stopped iteration 4. The machine that held
+the build folder was replaced before the next session, so the snapshots
+were lost and nothing after iteration 3 was run. The same layout inputs
+were laid out again from an empty build folder in run
+``fifteenth_full_pass``.
