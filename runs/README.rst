@@ -267,6 +267,13 @@ iteration 4 by the end of its working session; the machine that held its
 build folder was then replaced
 (`fourteenth_full_pass <fourteenth_full_pass/record.rst>`_).
 
+Run ``fifteenth_full_pass`` laid out the layout inputs of 1b9c9bd again
+from an empty build folder on a new machine, with ``make signoff`` at
+twelve threads. Every stage through global route and the detailed route's
+iterations 0 and 1 (46,490 and 6,700 violations) gave the figures of
+``fourteenth_full_pass``; the end of its working session stopped it in
+iteration 2 (`fifteenth_full_pass <fifteenth_full_pass/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are

@@ -17,10 +17,11 @@ of ``ROUTE_CORES`` only. It ran in a worktree of its own checked out at
 Stages
 ======
 
-Each stage up to the clock tree wrote the figures that
+Each stage through global route wrote the figures that
 ``fourteenth_full_pass`` wrote at the same thread count: the placement
-report's WNS -236.7 ps and TNS -31,044.0 ps, and the clock tree repair's
-728 and 80 hold buffers.
+report's WNS -236.7 ps and TNS -31,044.0 ps, the clock tree repair's 728
+and 80 hold buffers, and global route's 1,807 failing setup endpoints at
+the start of its repair and its final -47.7 ps and -25.8 ps.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +51,40 @@ report's WNS -236.7 ps and TNS -31,044.0 ps, and the clock tree repair's
 
 The stage times are of the stage logs (``Elapsed time``); the flow's
 metrics reports after each stage are counted in them.
+
+Detailed route
+==============
+
+Twelve threads, with a snapshot after every iteration
+(``drt_snapshots/drt_iterN.odb`` in the build folder). Each iteration
+left the count of ``fourteenth_full_pass``; this machine took about 1.2 to
+1.5 times as long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Iteration
+     - Violations after it (``fourteenth_full_pass``)
+     - Time (``fourteenth_full_pass``)
+     - Peak memory
+   * - 0
+     - 46,490 (46,490)
+     - 49 min 23 s (32 min 56 s)
+     - 39.4 GB
+   * - 1
+     - 6,700 (6,700)
+     - 71 min 37 s (61 min 14 s)
+     - 43.2 GB
+
+After iteration 0 the router counted, by layer: M2 2,654 shorts, 1,804
+end-of-line and 876 spacing violations; M3 2,717 spacing, 964 shorts and
+412 end-of-line; 1,008 cut spacing violations on V4 and 578 on V3, and
+14,137 areas to check again (``Recheck``), most on M2 and M3.
+
+Iteration 2 was running when this record was written; the end of the working session
+stops it and the ``make signoff`` with it. Fill, the final stage, the ECO,
+sign-off, the project's checks, the scan flush and the views were not
+reached. The snapshots of iterations 0 and 1 stay in the build folder;
+``make resume-route-snapshot DRT_SNAPSHOT=1 ROUTE_CORES=12`` takes the
+route up from the later one, then ``make signoff-only``.
