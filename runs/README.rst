@@ -274,6 +274,19 @@ iterations 0 and 1 (46,490 and 6,700 violations) gave the figures of
 ``fourteenth_full_pass``; the end of its working session stopped it in
 iteration 2 (`fifteenth_full_pass <fifteenth_full_pass/record.rst>`_).
 
+Run ``sixteenth_full_pass`` did the same on the next new machine, which ran
+the clock tree stage at half the speed. Every stage through global route
+gave the same figures again; it was stopped where the detailed route began,
+since the route could not end within the working session. Its clock tree
+and global route databases were read for clock-pin slew and port skew
+(`sixteenth_full_pass <sixteenth_full_pass/record.rst>`_).
+
+Trial ``sixteenth_trial`` ran the clock tree stage alone on that run's
+placement with the leaf repeaters of commit dfbc21e: no register clock pin
+over 55 ps on placement parasitics (102 before), 70 on a trial global route
+(149 before), and a hold repair that ended 5.2 ps under its margin
+(`sixteenth_trial <sixteenth_trial/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are
@@ -312,4 +325,6 @@ Records: `first_placement <first_placement/record.rst>`_,
 `twelfth_trial <twelfth_trial/record.rst>`_,
 `thirteenth_full_pass <thirteenth_full_pass/record.rst>`_,
 `fourteenth_full_pass <fourteenth_full_pass/record.rst>`_,
-`fifteenth_full_pass <fifteenth_full_pass/record.rst>`_.
+`fifteenth_full_pass <fifteenth_full_pass/record.rst>`_,
+`sixteenth_full_pass <sixteenth_full_pass/record.rst>`_,
+`sixteenth_trial <sixteenth_trial/record.rst>`_.
