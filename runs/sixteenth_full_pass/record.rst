@@ -68,8 +68,9 @@ and the trial below; none of them is kept beyond the machine.
 Readings on its databases
 =========================
 
-Read by ``runs/sixteenth_trial/stage_read.tcl`` and ``grt_read.tcl``
-(their printed lines in ``runs/sixteenth_trial/readings.txt``), in
+Read by ``runs/sixteenth_trial/stage_read.tcl`` and ``grt_read.tcl``,
+which share ``read_common.tcl`` (their printed lines in
+``runs/sixteenth_trial/readings.txt``), in
 sessions of their own, saving nothing (the clock tree database
 ``4_cts.odb`` on placement parasitics and on a trial global route with
 the flow's layer adjustments and ``-allow_congestion``; the global route
