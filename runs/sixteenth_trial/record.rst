@@ -124,7 +124,12 @@ What it shows and what it does not
   under its margin, on a register of one of the repeated groups.
 * On the trial global route 70 register clock pins still read over 55 ps
   at the larger corner; the worst of them are on leaf nets that placement
-  parasitics put under the limit. Why was not read.
+  parasitics put under the limit. The worst,
+  ``u_pipeline.g_stage[0].g_first.first_stage[749]`` (107.6 ps), is one of
+  the two sinks of ``clknet_1_0__leaf_u_pipeline.g_stage[0].u_stage_gate.gclk_o_copy15``,
+  a net of a clock gate copy's tree that a BUFx12f drives over 40 um, and
+  reads 19.2 ps on placement parasitics. Why the trial route's parasitics
+  give it so much more was not read.
 * Nothing after the clock tree was run with the change: the global route
   stage, the detailed route and sign-off on routed wires, which is where
   the limit of 60 ps at TT is judged.
