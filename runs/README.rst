@@ -287,6 +287,18 @@ over 55 ps on placement parasitics (102 before), 70 on a trial global route
 (149 before), and a hold repair that ended 5.2 ps under its margin
 (`sixteenth_trial <sixteenth_trial/record.rst>`_).
 
+Run ``seventeenth_full_pass`` laid out the layout inputs of 14ec215 (those
+of 1b9c9bd and the leaf repeaters of dfbc21e) from an empty build folder on
+a new machine, with ``make signoff`` at twelve threads. Every stage through
+the clock tree gave the figures of the earlier runs and of
+``sixteenth_trial``; global route needed 57 overflow iterations and ended
+with no overflow, setup -89.0 ps and hold +2.0 ps. On its global route
+database 23 register clock pins read over 55 ps and 69 port registers lie
+over 45.5 ps from their clock's mean; leaf clock nets are routed on M2 to
+M7 while the estimates take clock wires as M5. Its detailed route had 49,256 violations after
+iteration 0
+(`seventeenth_full_pass <seventeenth_full_pass/record.rst>`_).
+
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s
 routed database, for sign-off's drop analysis) and ``eco_trial_drt1`` (the
 ECO script on that database, stopped in its router's first iteration) are
@@ -327,4 +339,5 @@ Records: `first_placement <first_placement/record.rst>`_,
 `fourteenth_full_pass <fourteenth_full_pass/record.rst>`_,
 `fifteenth_full_pass <fifteenth_full_pass/record.rst>`_,
 `sixteenth_full_pass <sixteenth_full_pass/record.rst>`_,
-`sixteenth_trial <sixteenth_trial/record.rst>`_.
+`sixteenth_trial <sixteenth_trial/record.rst>`_,
+`seventeenth_full_pass <seventeenth_full_pass/record.rst>`_.
