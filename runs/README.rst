@@ -296,7 +296,8 @@ with no overflow, setup -89.0 ps and hold +2.0 ps. On its global route
 database 23 register clock pins read over 55 ps and 69 port registers lie
 over 45.5 ps from their clock's mean; leaf clock nets are routed on M2 to
 M7 while the estimates take clock wires as M5. Its detailed route had 49,256 violations after
-iteration 0
+iteration 0 and 7,226 after iteration 1, and was stopped in iteration 2 by
+the end of its working session
 (`seventeenth_full_pass <seventeenth_full_pass/record.rst>`_).
 
 The trials ``grid_rebuild_drt1`` (the new grid on ``third_full_pass``'s

@@ -141,7 +141,22 @@ Twelve threads, with a snapshot after every iteration
      - 49,256 (46,490); 1,320,076 um of wire
      - 35 min 27 s (32 min 56 s)
      - 39.8 GB (39.7 GB)
+   * - 1
+     - 7,226 (6,700); 1,315,770 um of wire
+     - 58 min 4 s (61 min 14 s)
+     - 43.4 GB (43.5 GB)
 
 Iteration 0 left mostly M2 end-of-line keep-out (12,183), rechecks on M2
-and M3 (7,367 and 5,113), M3 spacing (2,840) and M2 shorts (2,639).
-Iteration 1 was running when this record was written.
+and M3 (7,367 and 5,113), M3 spacing (2,840) and M2 shorts (2,639);
+iteration 1 mostly M2 end-of-line keep-out (2,100), M3 spacing (1,217),
+M2 rechecks (513) and M2 end-of-line (398).
+
+End of the run
+==============
+
+Iteration 2 was running when the working session ended, about six hours
+after the run's start, and the end of the session stopped it. The
+snapshots of iterations 0 and 1 are in the build folder; ``make
+resume-route-snapshot DRT_SNAPSHOT=1`` takes the route up from the last
+one, where the folder is kept. Fill, the final stage, the ECO and
+sign-off have not run on this layout.
