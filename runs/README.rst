@@ -289,8 +289,8 @@ over 55 ps on placement parasitics (102 before), 70 on a trial global route
 
 Run ``seventeenth_full_pass`` laid out the layout inputs of 14ec215 (those
 of 1b9c9bd and the leaf repeaters of dfbc21e) from an empty build folder on
-a new machine, with ``make signoff`` at twelve threads. Every stage through
-the clock tree gave the figures of the earlier runs and of
+a new machine, with ``make signoff`` at twelve threads. Synthesis to placement
+gave the figures of the earlier runs, and the clock tree stage those of
 ``sixteenth_trial``; global route needed 57 overflow iterations and ended
 with no overflow, setup -89.0 ps and hold +2.0 ps. On its global route
 database 23 register clock pins read over 55 ps and 69 port registers lie
